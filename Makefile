@@ -371,7 +371,9 @@ signoff-enping_scp: $(TOP)/final.gds
 # only the partition's views. It calls the command directly, at a lower
 # priority, because a second make would race the first on the content
 # stamps. The top's level check reads the partition's report, and the flat
-# checks read both levels' outputs, so those follow.
+# checks read both levels' outputs, so those follow. The top's sign-off runs
+# beside the own checks in the same way; only the derate check reads its
+# timing reports, so that one comes last.
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@$(MAKE) --no-print-directory $(CHANNEL_BUILD)
@@ -382,8 +384,14 @@ signoff:
 	wait; \
 	tail -40 $(SIGNOFF_LOGS)/signoff-scp_channel.log; \
 	test "$$(cat $(SIGNOFF_LOGS)/signoff-scp_channel.status)" = 0 || failed="$$failed signoff-scp_channel"; \
-	for step in signoff-enping_scp $(OWN_CHECKS); do \
+	{ nice -n 5 $(SIGNOFF) run signoff/enping_scp.toml > $(SIGNOFF_LOGS)/signoff-enping_scp.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/signoff-enping_scp.status; } & \
+	for step in $(filter-out signoff-derates,$(OWN_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	wait; \
+	tail -40 $(SIGNOFF_LOGS)/signoff-enping_scp.log; \
+	test "$$(cat $(SIGNOFF_LOGS)/signoff-enping_scp.status)" = 0 || failed="$$failed signoff-enping_scp"; \
+	$(MAKE) --no-print-directory signoff-derates || failed="$$failed signoff-derates"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

@@ -173,7 +173,7 @@ puts "eco: $split clock buffers split for fanout"
 
 # Where the loads' slew at the slow corner comes within 10% of the 0.4 ns
 # clock limit, the driver is taken one size up, or split once it is the
-# largest buffer. Flip-flop clock pins get a lower target, 0.25 ns, because
+# largest buffer. Flip-flop clock pins get a lower target, 0.22 ns, because
 # sign-off also holds them to 150 ps at the typical corner.
 set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
@@ -192,7 +192,7 @@ proc eco_clock_net_excess {} {
     if {$net eq "NULL"} continue
     set target 0.36
     if {[regexp {^sg13g2_s?df} $master]} {
-      set target 0.25
+      set target 0.22
     }
     set over [expr {$slew - $target}]
     set name [$net getName]
