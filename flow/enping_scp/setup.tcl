@@ -111,6 +111,16 @@ set clock_distance    100
 # slow corner come off the first delay chain of every branch.
 set clock_delay_trim  3
 
+# The ECO holds the routed late arrivals of clk_core at the top's registers
+# to 0.15 ns above and 0.30 ns below their median at the slow corner, by
+# taking out delay buffers of late branches (clock_balance.tcl). Routing
+# made the correlator's gated branches up to 0.5 ns later than at the clock
+# stage in run 08 (4.22 ns against a median of 3.72 ns); on that routed
+# database the step took out six buffers and left 3.41 to 3.90 ns. The
+# partition has no such setting: its registers spread over 0.45 ns on their
+# own and its fft_tready budget counts from one of its registers.
+set clock_balance     {clk_core 0.15 0.30}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

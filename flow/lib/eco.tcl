@@ -86,6 +86,21 @@ foreach inst [[flow_block] getInsts] {
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+# Clock balance
+# ----------------------------------------------------------------------------
+# A level that sets clock_balance {CLOCK LATE EARLY} has its late routed
+# clock branches shortened (clock_balance.tcl). A failure is printed and the
+# ECO goes on with the tree as routed.
+source flow/lib/clock_balance.tcl
+if {[info exists clock_balance]} {
+  if {[catch {eco_clock_balance {*}$clock_balance} result]} {
+    puts "eco: clock balance failed, tree left as routed: $result"
+    puts $::errorInfo
+  }
+  flow_mark "clock balance"
+}
+
+# ----------------------------------------------------------------------------
 # Clock fanout and slew
 # ----------------------------------------------------------------------------
 # A clock buffer gets a twin of the same size on the same input, and its
