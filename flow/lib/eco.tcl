@@ -31,6 +31,15 @@ if {[file exists flow/$design_name/eco.tcl]} {
 # The routed database is extracted in a session of its own, because
 # extraction reorders the wires into a form that the detailed router
 # rejects (DRT-1010, non-orthogonal wire).
+#
+# Placement estimates come first, so that a net that the repairs create or
+# change is estimated from its placement rather than from a wire load
+# model; the extracted values then replace them on every routed net. Without
+# them the ECO sized new repair buffers for nets without wire: in run 08 the
+# top's repair_design put sg13g2_buf_1 on nets of up to 1.16 mm, which
+# sign-off read at 1.437 ns of slew. On that routed top, with the estimates
+# first, the same repair chose sg13g2_buf_2 to sg13g2_buf_8 for those nets.
+estimate_parasitics -placement
 foreach role $flow_roles {
   read_spef -corner $role [flow_env ROUTED_SPEF]
 }
