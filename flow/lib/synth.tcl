@@ -82,55 +82,6 @@ opt -fast -noff
 # ----------------------------------------------------------------------------
 # The test enable is tied low here and joined to scan_en when the chains are
 # stitched.
-#
-# Registers whose enable follows a late input within the cycle keep their
-# enable as a multiplexer instead of a clock gate. A gate's clock pin sits
-# ahead of its registers' leaf buffers, so a gate enable has less of the
-# cycle than the registers' own inputs: in run 08 the partition's fft_tready
-# budget (specification, output stage) missed by 0.109 ns into the output
-# stage's gate while the ungated skid register on the same input passed.
-set late_inputs [env_or SYNTH_UNGATED_INPUTS fft_tready]
-# Yosys's fine-grained register types, spelled out because cone rules take
-# no wildcards: every register stops the cone, and those with an enable (E)
-# are the ones that clockgate would gate.
-proc fine_types {pattern} {
-  set names [list $pattern]
-  while {[string first "?" [lindex $names 0]] >= 0} {
-    set expanded {}
-    foreach name $names {
-      set at [string first "?" $name]
-      foreach value [expr {[string index $name $at+1] eq "b" ? {0 1} : {N P}}] {
-        lappend expanded [string replace $name $at $at+1 $value]
-      }
-    }
-    set names $expanded
-  }
-  return $names
-}
-set enable_types {}
-foreach pattern {$_DFFE_?p?p_ $_DFFE_?p?p?b?p_ $_SDFFE_?p?p?b?p_ $_SDFFCE_?p?p?b?p_
-                 $_DFFSRE_?p?p?p?p_ $_ALDFFE_?p?p?p_} {
-  lappend enable_types {*}[fine_types $pattern]
-}
-set ff_types $enable_types
-foreach pattern {$_DFF_?p_ $_DFF_?p?p?b_ $_SDFF_?p?p?b_ $_DFFSR_?p?p?p_ $_ALDFF_?p?p_
-                 $_DLATCH_?p_ $_DLATCH_?p?p?b_ $_DLATCHSR_?p?p?p_ $_SR_?p?p_} {
-  lappend ff_types {*}[fine_types $pattern]
-}
-set ff_types [join $ff_types ,]
-set enable_list [join $enable_types ,]
-set late_patterns [lmap port $late_inputs {string cat "*/w:" $port}]
-select -set late_cone {*}$late_patterns %co*:-$ff_types
-select -set late_registers @late_cone %co1:+$enable_list\[E\] {*}[lmap type $enable_types {string cat "t:" $type}] {*}[lrepeat [expr {[llength $enable_types] - 1}] %u] %i
-tee -q -o $out_dir/ungated.rpt select -list @late_registers
-set handle [open $out_dir/ungated.rpt r]
-set late_text [string trim [read $handle]]
-set late_count [expr {$late_text eq "" ? 0 : [llength [split $late_text "\n"]]}]
-close $handle
-puts "synth: $late_count enable register bits on late inputs ($late_inputs) left without a clock gate"
-# clockgate skips a module that is only partly selected, so the enables of
-# these registers are turned into multiplexers first.
-dffunmap -ce-only @late_registers
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $gate_min
 
 # Registers are named after their output wires, so that equivalence and the
