@@ -192,7 +192,7 @@ $(CHANNEL)/routed.spef: $(STAMPS)/routed-extract-scp_channel.sha
 	  $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
 	@cp $(CHANNEL)/routed_extract/final.spef $@
 
-$(eval $(call content_stamp,eco-scp_channel,$(CHANNEL)/routed.odb $(CHANNEL)/routed.spef flow/lib/eco.tcl flow/lib/clock_balance.tcl $(CHANNEL_SETUP)))
+$(eval $(call content_stamp,eco-scp_channel,$(CHANNEL)/routed.odb $(CHANNEL)/routed.spef flow/lib/eco.tcl flow/lib/clock_balance.tcl flow/lib/gate_skew.tcl $(CHANNEL_SETUP)))
 
 $(CHANNEL)/final.odb: $(STAMPS)/eco-scp_channel.sha
 	$(call run_stage,$(CHANNEL)/logs/eco.log,\

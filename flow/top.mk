@@ -105,7 +105,7 @@ $(TOP)/routed.spef: $(STAMPS)/routed-extract-enping_scp.sha
 	  $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
 	@cp $(TOP)/routed_extract/final.spef $@
 
-$(eval $(call content_stamp,eco-enping_scp,$(TOP)/routed.odb $(TOP)/routed.spef flow/lib/eco.tcl flow/lib/clock_balance.tcl \
+$(eval $(call content_stamp,eco-enping_scp,$(TOP)/routed.odb $(TOP)/routed.spef flow/lib/eco.tcl flow/lib/clock_balance.tcl flow/lib/gate_skew.tcl \
   $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/fence.tcl $(TOP_SETUP)))
 
 $(TOP)/final.odb: $(STAMPS)/eco-enping_scp.sha

@@ -31,15 +31,6 @@ if {[file exists flow/$design_name/eco.tcl]} {
 # The routed database is extracted in a session of its own, because
 # extraction reorders the wires into a form that the detailed router
 # rejects (DRT-1010, non-orthogonal wire).
-#
-# Placement estimates come first, so that a net that the repairs create or
-# change is estimated from its placement rather than from a wire load
-# model; the extracted values then replace them on every routed net. Without
-# them the ECO sized new repair buffers for nets without wire: in run 08 the
-# top's repair_design put sg13g2_buf_1 on nets of up to 1.16 mm, which
-# sign-off read at 1.437 ns of slew. On that routed top, with the estimates
-# first, the same repair chose sg13g2_buf_2 to sg13g2_buf_8 for those nets.
-estimate_parasitics -placement
 foreach role $flow_roles {
   read_spef -corner $role [flow_env ROUTED_SPEF]
 }
@@ -107,6 +98,17 @@ if {[info exists clock_balance]} {
     puts $::errorInfo
   }
   flow_mark "clock balance"
+}
+
+# ----------------------------------------------------------------------------
+# Clock delay ahead of late clock-gate enables
+# ----------------------------------------------------------------------------
+source flow/lib/gate_skew.tcl
+if {[catch {eco_gate_skew sg13g2_buf_4 0.10 3} result]} {
+  puts "eco: clock delay ahead of gates failed, gates left as routed: $result"
+  puts $::errorInfo
+} else {
+  puts "eco: $result clock buffers ahead of clock gates"
 }
 
 # ----------------------------------------------------------------------------
@@ -383,6 +385,22 @@ proc eco_bypass_hold_buffers {} {
 }
 
 puts "eco: [eco_bypass_hold_buffers] loads moved ahead of hold buffers"
+
+# Nets that the repairs created have no extracted parasitics and were timed
+# with a wire load model (EST-0027), so the buffers that drive them were
+# sized as if they had no wire: in run 08 the top's repair_design put
+# sg13g2_buf_1 on new nets of up to 1.16 mm, which sign-off read at 1.437 ns
+# of slew. Slew and capacitance are repaired once more on placement
+# estimates of every net. On run 08's routed top, repair_design on those
+# estimates chose sg13g2_buf_2 to sg13g2_buf_8 for the same nets. The
+# estimates must come after the edits: made before the SPEF was read, they
+# stopped the repairs (EST-0104, GRT-0703).
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+flow_switch_mode shift
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 20
+flow_switch_mode $main_mode
 flow_mark repair
 
 # ----------------------------------------------------------------------------
