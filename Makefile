@@ -384,6 +384,10 @@ signoff:
 	wait; \
 	tail -40 $(SIGNOFF_LOGS)/signoff-scp_channel.log; \
 	test "$$(cat $(SIGNOFF_LOGS)/signoff-scp_channel.status)" = 0 || failed="$$failed signoff-scp_channel"; \
+	if [ -n "$$failed" ] && [ -z "$${failed##*top-build*}" ]; then \
+	  echo "signoff: the top was not built, so its sign-off and the own checks, which read it, were not run"; \
+	  echo "signoff: failed:$$failed signoff-enping_scp $(OWN_CHECKS)"; exit 1; \
+	fi; \
 	{ nice -n 5 $(SIGNOFF) run signoff/enping_scp.toml > $(SIGNOFF_LOGS)/signoff-enping_scp.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/signoff-enping_scp.status; } & \
 	for step in $(filter-out signoff-derates,$(OWN_CHECKS)); do \
