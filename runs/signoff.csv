@@ -15,16 +15,16 @@ enping_scp,synth_cells,26967
 enping_scp,timed_endpoints,33078
 enping_scp,wire_length_um,1.68943e+06
 scp_channel,bench_channel_msps,140.056
-scp_channel,cell_area_um2,492390
+scp_channel,cell_area_um2,492564
 scp_channel,core_area_um2,1.30809e+06
 scp_channel,die_area_um2,1.3328e+06
 scp_channel,excepted_endpoints,384
 scp_channel,exceptions,4
-scp_channel,hold_slack_ns,0.043703
+scp_channel,hold_slack_ns,0.041707
 scp_channel,multicycles,3
 scp_channel,period_ns,7.14
-scp_channel,power_mw,41.2957
-scp_channel,setup_slack_ns,-0.109362
+scp_channel,power_mw,41.3144
+scp_channel,setup_slack_ns,0.113845
 scp_channel,synth_cells,23911
 scp_channel,timed_endpoints,27171
-scp_channel,wire_length_um,1.21942e+06
+scp_channel,wire_length_um,1.21977e+06
