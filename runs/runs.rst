@@ -30,12 +30,19 @@ run level                      stage reached  WNS ns  TNS ns  hold ns overflow  
 08  enping_scp, latency trim   clock tree     -0.039  -0.14   -0.016  --         --    559,044
 08  enping_scp                 routed         -0.695  -4.27   -0.265  0          0     571,140
 08  enping_scp                 ECO            -0.208  -0.46   -0.091  --         0     572,414
+09  scp_channel, ungated ready global route   -0.462  -13.20  -0.111  0          --    496,714
+09  scp_channel, gate skew     ECO            -0.019  -0.03   -0.085  --         0     492,559
+09  enping_scp                 clock tree     -0.035  -0.08   -0.183  --         --    557,776
+09  enping_scp                 global route   --      --      --      7          --    --
 === ========================== ============== ======= ======= ======= ========== ===== =============
 
 Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
 ``03_channel_place_2380x510.rst``, ``04_top_place.rst``,
 ``05_channel_scan_route.rst``, ``06_channel_signoff.rst``,
-``07_top_scan_route.rst`` and ``08_eco_signoff.rst``. The pictures
+``07_top_scan_route.rst``, ``08_eco_signoff.rst`` and
+``09_make_signoff.rst``. In run 09 the partition's first row is a start
+that was stopped (synthesis without clock gates on the ``fft_tready``
+enables), and the top's global route stopped with seven overflowed cells. The pictures
 ``scp_channel_placed.png`` and ``enping_scp_placed.png`` are from runs 03 and 04b. ``scp_channel_routed.png``
 and ``enping_scp_routed.png`` are from run 08, made by
 ``make routed-image-scp_channel routed-image-enping_scp`` and reduced to

@@ -34,8 +34,15 @@ set east_strip        30
 # nets has to cross the upper SRAM. Halos in um.
 set sram_gap          560
 set sram_halo_pins    30
-set sram_halo_side    20
 set sram_halo_back    10
+
+# The side halo keeps cells out of the corridor between the SRAMs and the
+# partitions, whose vertical tracks carry every net of the column that
+# passes an SRAM. At 20 um the top's global route of run 09 stopped with
+# seven cells of that corridor overflowed by one track; in a trial on the
+# same netlist and views 10 um left 79 congested cells, and 30 um routed
+# with none in 101 s (run 09).
+set sram_halo_side    30
 
 # ----------------------------------------------------------------------------
 # Pins

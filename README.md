@@ -12,14 +12,15 @@ the hardened partition `scp_channel`. There are ten 256x32 two-port SRAMs.
 
 ![Routed partition](runs/scp_channel_routed.png)
 
-The design is **not signed off**. Both levels have full scan and are routed
-to GDS through a closure ECO stage. In run 08 the partition's full sign-off
-run fails two checks, a 0.109 ns setup miss on the `fft_tready` path into a
-clock gate and one register clock pin at 155.68 ps against 150 at the
-typical corner; DRC and LVS pass. The top's run fails setup by 0.276 ns on
-four correlator paths, typical clock-pin slew on 17 registers, data slew on
-32 pins and the level check, and its DRC and LVS are run apart. Every miss
-is listed in `signoff/pending`.
+The design is **not signed off**; its partition is. In run 09,
+`signoff run signoff/scp_channel.toml` gave `SIGNOFF PASS scp_channel` (29
+checks passed) on the partition built by `make signoff` at commit `09bb989`,
+with setup +0.114 ns and hold +0.042 ns. The top was not rebuilt on that
+partition: its global route stopped with seven overflowed cells in the
+corridor beside a correlator SRAM. The top's last figures are run 08's: its
+run fails setup by 0.276 ns on four correlator paths, typical clock-pin slew
+on 17 registers, data slew on 32 pins and the level check. Every miss is
+listed in `signoff/pending`.
 
 The RTL is frozen at commit `da7c484` (the segment-buffer fix). Later RTL
 changes need a reason from a report, a review or a failing test. The outlines
@@ -32,13 +33,13 @@ measured figure and the run that gave it. Run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, partition | 7.14 ns | sign-off setup -0.109 ns on one path (`fft_tready` into a clock gate); hold +0.044 ns | run 08 |
+| clk_core period, partition | 7.14 ns | sign-off setup +0.114 ns, hold +0.042 ns (`SIGNOFF PASS scp_channel`) | run 09 |
 | clk_core period, top | 7.14 ns | sign-off setup -0.276 ns on four correlator paths; hold -0.0003 ns on one scan input at the fast corner | run 08 |
 | Sustained throughput per channel | 140 MS/s | 140.06 MS/s | bench `+test=workload` |
-| Partition utilization | 53% | 52.4% routed | run 08 |
+| Partition utilization | 53% | 52.4% routed | run 09 |
 | Channels between partitions | at most 30 um | 20 um | run 07 |
 | Band between the partition SRAMs | no overflow | 44.8% dense, no overflow | run 06 |
-| `fft_chN_tready` into the partition | positive slack | -0.109 ns into an output-stage clock gate after a 5.14 ns partition budget (sign-off) | run 08 |
+| `fft_chN_tready` into the partition | positive slack | +0.125 ns into the output stage's clock gate after a 5.14 ns partition budget (sign-off), with two clock buffers ahead of the gate | run 09 |
 | Correction latency | 48 cycles | at most 46, checked by an RTL assertion in every bench run | bench |
 | Clock skew over all clk_core registers, flat | 0.6 ns | 0.838 ns at the slow corner, 0.525 typical, 0.406 fast | run 08 |
 | Insertion at the top | 5.1 ns | 4.269 ns flat at the slow corner | run 08 |
@@ -47,11 +48,11 @@ measured figure and the run that gave it. Run records are in `runs/`.
 | Clock-tree pin slew | 0.4 ns | 0.345 ns flat at the slow corner | run 08 |
 | Clock trunk rule | all trunk length | 93% of 41.9 mm (partition) and 87% of 55.5 mm (top) on Metal4 and Metal5 at double width | run 08 |
 | Static IR drop | 3% per rail (2% partition, 1% top) | both levels pass | run 08 |
-| DRC and LVS | clean | partition clean (run 08); top clean in run 07; in run 08 the top-level LVS items pass, the partition item stops on the first ECO database's report, and DRC was not finished | runs 07, 08 |
+| DRC and LVS | clean | partition clean (run 09); top clean in run 07; in run 08 the top-level LVS items pass, the partition item stops on the first ECO database's report, and DRC was not finished | runs 07, 08, 09 |
 | Scan | full scan, chains by clock | 810, 811, 810, 811 in each partition, top 848, 849, 848, 849 (clk_core) and 32 (clk_laser); shift simulation passes on every chain | run 08 |
 | Coverage | 90% of lines and branches | 100% at both levels, six reasoned exclusions | CI |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 16 of 20; partition 29 of 30 | CI |
-| Partition size | about 17,000 cells | 23,902 synthesized, 30,910 routed | run 08 |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 16 of 20; partition 29 of 30 and 19 of 20 | CI; partition run 09 |
+| Partition size | about 17,000 cells | 23,902 synthesized, 30,922 routed | run 09 |
 | Top size | about 14,000 cells | 27,478 synthesized, 36,832 routed | run 08 |
 
 ## Using the repository
@@ -78,12 +79,16 @@ targets:
 | `make early` | `signoff run --early` on both levels |
 
 Each level's flow ends in a scripted closure stage on the routed database
-(`flow/lib/eco.tcl`, `make eco-<level>`). It reads the routed parasitics,
-splits clock buffers that break the fanout limit or the clock slew target,
-repairs slew, capacitance, hold and setup, legalizes only the cells that
-changed, reroutes the changed nets and every clock net, and repairs antennas
-on the detailed routes. The GDS, the extraction and the partition's views
-are written from its output.
+(`flow/lib/eco.tcl`, `make eco-<level>`). It reads the routed parasitics;
+at the top it takes delay buffers out of clock branches that routing made
+late (`flow/lib/clock_balance.tcl`); it puts clock buffers ahead of clock
+gates whose enable misses setup (`flow/lib/gate_skew.tcl`); it splits clock
+buffers that break the fanout limit or the clock slew target; it repairs
+slew, capacitance, hold and setup, then slew and capacitance once more on
+placement estimates for the nets that the repairs created; it legalizes only
+the cells that changed, reroutes the changed nets and every clock net, and
+repairs antennas on the detailed routes. The GDS, the extraction and the
+partition's views are written from its output.
 
 The project's own checks, each with a target that runs it on a bad input and
 must see it fail, cover what the sign-off command does not measure: flat
@@ -119,16 +124,17 @@ Closed: specification, interface and review table; bit-exact reference
 model; RTL of both levels, frozen; testbench with twelve runs, all passing at
 140.06 MS/s and from random initial state at gate level; coverage and
 mutants; constraints of both levels in all three modes; scan at both levels;
-the partition routed to GDS with DRC, LVS and IR drop clean; sign-off's rtl
-and antenna checks pass at both levels.
+the partition routed to GDS and signed off (`SIGNOFF PASS scp_channel`, run
+09); sign-off's rtl and antenna checks pass at both levels.
 
-Open: see `signoff/pending`. In short: the partition's `fft_tready` path into
-an output-stage clock gate misses setup by 0.109 ns, because the same logic
-needs hold buffers for `ready_q`; the ECO's clock slew target leaves one
-partition register and 17 top registers above 150 ps at the typical corner;
-the top misses setup by 0.276 ns on four correlator paths and has 32 slow
-pins next to antenna diodes; part of the clock trunks' wire lies on Metal2
-and Metal3. `make signoff` was started in one piece from a clean checkout in
-run 08, but the ECO was fixed while it ran, and the top's ECO, GDS,
-extraction, sign-off and own checks were finished by their own targets (see
-the run record).
+Open: see `signoff/pending`. In short: the top has not been built on the
+signed-off partition, because its global route ran out of vertical tracks by
+one in seven cells of the corridor between the SRAM `u_store_even` and the
+partitions; the top's last run (08) misses setup by 0.276 ns on four
+correlator paths, has 32 slow pins on nets that its ECO's repairs created and
+17 registers above 150 ps of clock-pin slew at the typical corner, and its
+flat skew is 0.838 ns. The ECO now balances the top's late clock branches,
+repairs slew once more on placement estimates and has a tighter clock-pin
+target; these have not yet run on a top. Part of the clock trunks' wire lies
+on Metal2 and Metal3. `make signoff` ran in one piece through the partition
+in run 09 and stopped at the top's global route (see the run record).
