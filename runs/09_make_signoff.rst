@@ -17,19 +17,19 @@ Changes before the run
 ECO: top clock balance
 ----------------------
 
-The arrival of ``clk_core`` at every register clock pin of run 08's top was
-read at three points, slow corner, with the partition views of that run:
+The late arrival of ``clk_core`` at every register clock pin of run 08's top
+was read at three points, in ns at the slow corner, with the partition views
+of that run (``scripts/analysis/clock_arrivals.tcl``):
 
-========================================== ============== ============== ==============
-clock gate (registers)                     clock stage    routed         after ECO
-========================================== ============== ============== ==============
-u_overlap_correlator.cell_8276 (84)        3.742-3.760    4.101-4.155    4.132-4.176
-u_phase_estimator.cell_5759 (48)           3.729-3.742    4.089-4.102    4.116-4.127
-u_overlap_correlator.cell_8278 (166)       3.491-3.541    3.712-3.896    3.719-4.038
-u_overlap_correlator.cell_8277 (84)        3.493-3.513    3.645-3.700    3.645-3.700
-u_ref_frontend.u_hilbert_filter.cell_6296  3.596-3.613    3.640-3.669    3.640-3.669
-(544)
-========================================== ============== ============== ==============
+================================================ ============== ============== ==============
+clock gate (registers)                           clock stage    routed         after ECO
+================================================ ============== ============== ==============
+u_overlap_correlator.cell_8276 (84)              3.742-3.760    4.101-4.155    4.132-4.176
+u_phase_estimator.cell_5759 (48)                 3.729-3.742    4.089-4.102    4.116-4.127
+u_overlap_correlator.cell_8278 (166)             3.491-3.541    3.712-3.896    3.719-4.038
+u_overlap_correlator.cell_8277 (84)              3.493-3.513    3.645-3.700    3.645-3.700
+u_ref_frontend.u_hilbert_filter.cell_6296 (544)  3.596-3.613    3.640-3.669    3.640-3.669
+================================================ ============== ============== ==============
 
 The tree builder had balanced the branches on placement estimates; routing
 then slowed the correlator's gated branches by 0.2 to 0.5 ns and the
@@ -100,7 +100,8 @@ run 08) and the second and third (``c4dc401`` and ``ace4b6a``, empty build
 folders) were stopped within their first stage to take in the next change.
 The fourth and fifth taught the following:
 
-* ``c4dc401``, carried by the fourth start (``faa1010``), kept the output stage's 33 ``fft_tready``-enabled data and last
+* ``c4dc401``, carried by the fourth start (``faa1010``, empty build
+  folder), kept the output stage's 33 ``fft_tready``-enabled data and last
   registers out of clock gating in synthesis (their enable became a
   multiplexer). The partition's global route then missed by -0.462 ns on
   ``fft_tready`` into ``fft_tdata[5]/D``, against -0.125 ns into the clock gate
