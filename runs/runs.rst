@@ -44,8 +44,9 @@ Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
 that was stopped (synthesis without clock gates on the ``fft_tready``
 enables), and the top's global route stopped with seven overflowed cells. The pictures
 ``scp_channel_placed.png`` and ``enping_scp_placed.png`` are from runs 03 and 04b. ``scp_channel_routed.png``
-and ``enping_scp_routed.png`` are from run 08, made by
-``make routed-image-scp_channel routed-image-enping_scp`` and reduced to
-1,200 pixels and 64 colours. The placement at 2,380 x 560 um in run 07 uses
+is from run 09 and ``enping_scp_routed.png`` from run 08, made by
+``flow/lib/image.tcl`` on each level's final database (as ``make
+routed-image-scp_channel routed-image-enping_scp`` runs it) and reduced to
+1,200 pixels and 64 colours with ``convert -resize 1200x -colors 64``. The placement at 2,380 x 560 um in run 07 uses
 ideal clocks against partition views that carry their clock latency, hence
 its WNS.
