@@ -244,8 +244,24 @@ widened to 30 um routed with no congestion in 101 s::
   clock   mode func  roles slow,fast  setup_wns -0.055 ns  setup_tns -0.46 ns  hold_wns -0.106 ns
   global route took 101 s
 
-The side halo is now 30 um (``flow/enping_scp/setup.tcl``). The top was not
-run further on it in this session.
+The side halo is now 30 um (``flow/enping_scp/setup.tcl``). The top was
+then built by make at ``efa20e4`` from its floorplan on, in the build folder
+of this run. Placement and clock tree matched the trial (-0.135 ns and
+-0.055 ns) and the global route took 107 s, but the route stage stopped in
+its shift-mode hold repair, whose worst endpoint was
+``u_overlap_correlator.u_store_even.u_ram/B_ADDR[7]`` (-0.251 ns)::
+
+  [INFO DPL-0034] Detailed placement failed on the following 3 instances:
+  [INFO DPL-0035]  hold18859
+  [INFO DPL-0035]  hold18865
+  [INFO DPL-0035]  hold18868
+  [ERROR DPL-0036] Detailed placement failed.
+  Error: route.tcl, 45 DPL-0036
+
+The route stage does not save a database when it stops, so where the hold
+repair put these three buffers was not traced. That the wider halo around
+the SRAM leaves them no legal site near the pins they serve is a guess, not
+yet checked. This is where the top stands at the end of the session.
 
 Not done in this run: the top's layout, ECO, sign-off and record, and the
 own checks (flat timing, flat clock tree, utilization, trunk rule, TopMetal2

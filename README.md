@@ -17,7 +17,8 @@ The design is **not signed off**; its partition is. In run 09,
 checks passed) on the partition built by `make signoff` at commit `09bb989`,
 with setup +0.114 ns and hold +0.042 ns. The top was not rebuilt on that
 partition: its global route stopped with seven overflowed cells in the
-corridor beside a correlator SRAM. The top's last figures are run 08's: its
+corridor beside a correlator SRAM, and with a wider SRAM halo it routed
+clean but three hold buffers of the route stage could not be legalized. The top's last figures are run 08's: its
 run fails setup by 0.276 ns on four correlator paths, typical clock-pin slew
 on 17 registers, data slew on 32 pins and the level check. Every miss is
 listed in `signoff/pending`.
@@ -128,9 +129,10 @@ the partition routed to GDS and signed off (`SIGNOFF PASS scp_channel`, run
 09); sign-off's rtl and antenna checks pass at both levels.
 
 Open: see `signoff/pending`. In short: the top has not been built on the
-signed-off partition, because its global route ran out of vertical tracks by
-one in seven cells of the corridor between the SRAM `u_store_even` and the
-partitions; the top's last run (08) misses setup by 0.276 ns on four
+signed-off partition. Its global route ran out of vertical tracks by one in
+seven cells of the corridor between the SRAM `u_store_even` and the
+partitions, and with the SRAM's side halo widened to 30 um it routes clean
+but stops when three hold buffers cannot be legalized; the top's last run (08) misses setup by 0.276 ns on four
 correlator paths, has 32 slow pins on nets that its ECO's repairs created and
 17 registers above 150 ps of clock-pin slew at the typical corner, and its
 flat skew is 0.838 ns. The ECO now balances the top's late clock branches,
