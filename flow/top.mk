@@ -27,6 +27,7 @@ TOP_ENV   := DESIGN=enping_scp CHANNEL_LEF=$(CHANNEL_LEF) CHANNEL_LIBS="$(CHANNE
 $(eval $(call content_stamp,provisional-enping_scp,rtl/scp_channel.sv $(TOP_FLOW)/provisional.tcl $(TOP_FLOW)/setup.tcl))
 
 $(TOP)/provisional/scp_channel.lef: $(STAMPS)/provisional-enping_scp.sha
+	@mkdir -p $(@D)
 	$(call run_stage,$(TOP)/logs/provisional.log,$(TCLSH) $(TOP_FLOW)/provisional.tcl $@)
 
 # ----------------------------------------------------------------------------
@@ -77,7 +78,7 @@ $(TOP)/clock.odb: $(STAMPS)/clock-enping_scp.sha
 # Routing, extraction and GDS
 # ----------------------------------------------------------------------------
 $(eval $(call content_stamp,groute-enping_scp,$(TOP)/clock.odb flow/lib/route.tcl $(TOP_FLOW)/route.tcl \
-  $(TOP_FLOW)/fence.tcl $(TOP_SETUP)))
+  $(TOP_SETUP)))
 
 $(TOP)/groute.odb: $(STAMPS)/groute-enping_scp.sha
 	$(call run_stage,$(TOP)/logs/groute.log,\
@@ -106,7 +107,7 @@ $(TOP)/routed.spef: $(STAMPS)/routed-extract-enping_scp.sha
 	@cp $(TOP)/routed_extract/final.spef $@
 
 $(eval $(call content_stamp,eco-enping_scp,$(TOP)/routed.odb $(TOP)/routed.spef flow/lib/eco.tcl flow/lib/clock_balance.tcl flow/lib/gate_skew.tcl \
-  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/fence.tcl $(TOP_SETUP)))
+  $(TOP_FLOW)/eco.tcl $(TOP_SETUP)))
 
 $(TOP)/final.odb: $(STAMPS)/eco-enping_scp.sha
 	$(call run_stage,$(TOP)/logs/eco.log,\

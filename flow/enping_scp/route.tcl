@@ -4,15 +4,31 @@
 
 puts "clock: [top_partition_clock_trunks] partition clock nets at double width and spacing"
 
-# The shared route stage legalizes after its repairs. At the top, repair
-# cells in the east strip must join the strip's fence first, so the stage's
-# detailed_placement is wrapped here.
-source flow/enping_scp/fence.tcl
-rename detailed_placement top_detailed_placement
-proc detailed_placement {args} {
-  flow_before_legalize
-  top_detailed_placement {*}$args
+# The east strip's fence has done its work once the link cells are placed
+# beside the east pins, so it is dissolved before the stage's repairs. In run
+# 09 the shift-mode hold repair stopped with DPL-0036 on three of its
+# buffers. repair_timing legalizes inside the command, past the wrapper of
+# detailed_placement that used to add repair cells in the strip to the
+# exclusive fence; a buffer placed in the strip outside the fence finds no
+# row nearby, since the rows west of the strip lie under the partitions.
+# That is the cause assumed here (see the run 10 record for what was
+# checked); without the fence every repair cell legalizes on any free row.
+proc top_dissolve_fence {} {
+  set block [flow_block]
+  set group [$block findGroup east_strip]
+  if {$group eq "NULL"} {
+    return 0
+  }
+  set region [$group getRegion]
+  set members [$group getInsts]
+  foreach inst $members {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  return [llength $members]
 }
+puts "route: east strip fence dissolved, [top_dissolve_fence] cells left in place"
 
 # Incremental global routing stops at the top with GRT-0229 (an edge usage
 # of 65535 while repair moves cells), so the stage's incremental calls are
