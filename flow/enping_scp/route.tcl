@@ -34,8 +34,16 @@ puts "route: east strip fence dissolved, [top_dissolve_fence] cells left in plac
 # of 65535 while repair moves cells), so the stage's incremental calls are
 # replaced by one full global route after the repairs.
 rename global_route top_global_route
+#
+# The repairs reroute the nets that they change inside the commands, on the
+# global router's current settings. In run 10 the shift-mode hold repair
+# (124 endpoints, the worst at the correlator SRAM's address pins) stopped
+# in that internal reroute with GRT-0232 (congestion too high), so the
+# repairs run with congestion allowed. The full global route after them
+# sets it back and must end without overflow, or the stage stops.
 proc global_route {args} {
   if {"-start_incremental" in $args} {
+    grt::set_allow_congestion 1
     return
   }
   set index [lsearch $args -end_incremental]
