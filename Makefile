@@ -355,6 +355,7 @@ TOP_BUILD     := $(TOP)/final.gds $(TOP)/final.spef
 OWN_CHECKS    := signoff-flat-timing signoff-clock-tree signoff-utilization signoff-trunk \
                  signoff-tm2 signoff-derates signoff-scan-shift signoff-xcheck \
                  signoff-timing-bad signoff-layout-bad signoff-sim-bad
+OWN_CHECKS_LAST := signoff-flat-timing signoff-clock-tree signoff-derates
 SIGNOFF_LOGS  := build/logs
 
 .PHONY: signoff signoff-build signoff-scp_channel signoff-enping_scp
@@ -372,8 +373,10 @@ signoff-enping_scp: $(TOP)/final.gds
 # priority, because a second make would race the first on the content
 # stamps. The top's level check reads the partition's report, and the flat
 # checks read both levels' outputs, so those follow. The top's sign-off runs
-# beside the own checks in the same way; only the derate check reads its
-# timing reports, so that one comes last.
+# beside the own checks in the same way. The flat timing and clock tree
+# checks read its layout and parasitics, and the derate check its timing
+# reports, so those three come last: in run 10, on an empty build folder,
+# the flat checks started beside it found no top layout to read.
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@$(MAKE) --no-print-directory $(CHANNEL_BUILD)
@@ -390,12 +393,14 @@ signoff:
 	fi; \
 	{ nice -n 5 $(SIGNOFF) run signoff/enping_scp.toml > $(SIGNOFF_LOGS)/signoff-enping_scp.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/signoff-enping_scp.status; } & \
-	for step in $(filter-out signoff-derates,$(OWN_CHECKS)); do \
+	for step in $(filter-out $(OWN_CHECKS_LAST),$(OWN_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	wait; \
 	tail -40 $(SIGNOFF_LOGS)/signoff-enping_scp.log; \
 	test "$$(cat $(SIGNOFF_LOGS)/signoff-enping_scp.status)" = 0 || failed="$$failed signoff-enping_scp"; \
-	$(MAKE) --no-print-directory signoff-derates || failed="$$failed signoff-derates"; \
+	for step in $(OWN_CHECKS_LAST); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
