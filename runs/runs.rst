@@ -34,17 +34,21 @@ run level                      stage reached  WNS ns  TNS ns  hold ns overflow  
 09  scp_channel, gate skew     ECO            -0.019  -0.03   -0.085  --         0     492,559
 09  enping_scp                 clock tree     -0.035  -0.08   -0.183  --         --    557,776
 09  enping_scp                 global route   --      --      --      7          --    --
+10  enping_scp, SRAM halo 30   clock tree     -0.055  -0.46   -0.106  --         --    558,287
+10  enping_scp                 global route   -1.958  -174.45 -0.257  1          --    --
+10  enping_scp                 routed         -0.709  -11.89  -0.159  0          0     --
+10  enping_scp                 ECO            -0.687  -21.48  -0.169  --         0     571,015
 === ========================== ============== ======= ======= ======= ========== ===== =============
 
 Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
 ``03_channel_place_2380x510.rst``, ``04_top_place.rst``,
 ``05_channel_scan_route.rst``, ``06_channel_signoff.rst``,
-``07_top_scan_route.rst``, ``08_eco_signoff.rst`` and
-``09_make_signoff.rst``. In run 09 the partition's first row is a start
+``07_top_scan_route.rst``, ``08_eco_signoff.rst``,
+``09_make_signoff.rst`` and ``10_top_route.rst``. In run 09 the partition's first row is a start
 that was stopped (synthesis without clock gates on the ``fft_tready``
 enables), and the top's global route stopped with seven overflowed cells. The pictures
 ``scp_channel_placed.png`` and ``enping_scp_placed.png`` are from runs 03 and 04b. ``scp_channel_routed.png``
-is from run 09 and ``enping_scp_routed.png`` from run 08, made by
+is from run 09 and ``enping_scp_routed.png`` from run 10, made by
 ``flow/lib/image.tcl`` on each level's final database (as ``make
 routed-image-scp_channel routed-image-enping_scp`` runs it) and reduced to
 1,200 pixels and 64 colours with ``convert -resize 1200x -colors 64``. The placement at 2,380 x 560 um in run 07 uses

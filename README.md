@@ -12,16 +12,17 @@ the hardened partition `scp_channel`. There are ten 256x32 two-port SRAMs.
 
 ![Routed partition](runs/scp_channel_routed.png)
 
-The design is **not signed off**; its partition is. In run 09,
-`signoff run signoff/scp_channel.toml` gave `SIGNOFF PASS scp_channel` (29
-checks passed) on the partition built by `make signoff` at commit `09bb989`,
-with setup +0.114 ns and hold +0.042 ns. The top was not rebuilt on that
-partition: its global route stopped with seven overflowed cells in the
-corridor beside a correlator SRAM, and with a wider SRAM halo it routed
-clean but three hold buffers of the route stage could not be legalized. The top's last figures are run 08's: its
-run fails setup by 0.276 ns on four correlator paths, typical clock-pin slew
-on 17 registers, data slew on 32 pins and the level check. Every miss is
-listed in `signoff/pending`.
+The design is **not signed off**; its partition is. In run 10, on a new
+machine with an empty build folder, `make signoff` rebuilt the partition and
+`signoff run signoff/scp_channel.toml` gave `SIGNOFF PASS scp_channel` (30
+checks passed) with setup +0.114 ns and hold +0.042 ns, as in run 09. The
+top was routed to GDS on that partition: its DRC, LVS
+and level check pass, and `signoff run signoff/enping_scp.toml` leaves
+setup (-0.744 ns on 72 correlator endpoints), hold (-0.095 ns on 7
+endpoints at the fast corner, the worst a scan input), data slew on 18 pins and typical clock-pin slew
+on 10 registers open. The setup miss comes from correlator paths whose
+cells lie on both sides of the SRAM `u_store_even`, which blocks 703 um of
+the 860 um column. Every miss is listed in `signoff/pending`.
 
 The RTL is frozen at commit `da7c484` (the segment-buffer fix). Later RTL
 changes need a reason from a report, a review or a failing test. The outlines
@@ -35,26 +36,26 @@ measured figure and the run that gave it. Run records are in `runs/`.
 | target | specification | measured | run |
 |---|---|---|---|
 | clk_core period, partition | 7.14 ns | sign-off setup +0.114 ns, hold +0.042 ns (`SIGNOFF PASS scp_channel`) | run 09 |
-| clk_core period, top | 7.14 ns | sign-off setup -0.276 ns on four correlator paths; hold -0.0003 ns on one scan input at the fast corner | run 08 |
+| clk_core period, top | 7.14 ns | sign-off setup -0.744 ns on 72 correlator endpoints; hold -0.095 ns on 7 endpoints at the fast corner, the worst a scan input | run 10 |
 | Sustained throughput per channel | 140 MS/s | 140.06 MS/s | bench `+test=workload` |
 | Partition utilization | 53% | 52.4% routed | run 09 |
-| Channels between partitions | at most 30 um | 20 um | run 07 |
+| Channels between partitions | at most 30 um | 20 um | run 10 |
 | Band between the partition SRAMs | no overflow | 44.8% dense, no overflow | run 06 |
 | `fft_chN_tready` into the partition | positive slack | +0.125 ns into the output stage's clock gate after a 5.14 ns partition budget (sign-off), with two clock buffers ahead of the gate | run 09 |
 | Correction latency | 48 cycles | at most 46, checked by an RTL assertion in every bench run | bench |
-| Clock skew over all clk_core registers, flat | 0.6 ns | 0.838 ns at the slow corner, 0.525 typical, 0.406 fast | run 08 |
-| Insertion at the top | 5.1 ns | 4.269 ns flat at the slow corner | run 08 |
-| Flat timing over both levels | no negative slack | setup -0.486 ns, hold -0.006 ns | run 08 |
-| Four-state reset simulation | no unknown control output | passes on the routed netlists | run 08 |
-| Clock-tree pin slew | 0.4 ns | 0.345 ns flat at the slow corner | run 08 |
-| Clock trunk rule | all trunk length | 93% of 41.9 mm (partition) and 87% of 55.5 mm (top) on Metal4 and Metal5 at double width | run 08 |
-| Static IR drop | 3% per rail (2% partition, 1% top) | both levels pass | run 08 |
-| DRC and LVS | clean | partition clean (run 09); top clean in run 07; in run 08 the top-level LVS items pass, the partition item stops on the first ECO database's report, and DRC was not finished | runs 07, 08, 09 |
-| Scan | full scan, chains by clock | 810, 811, 810, 811 in each partition, top 848, 849, 848, 849 (clk_core) and 32 (clk_laser); shift simulation passes on every chain | run 08 |
+| Clock skew over all clk_core registers, flat | 0.6 ns | 0.950 ns at the slow corner, 0.629 typical, 0.474 fast | run 10 |
+| Insertion at the top | 5.1 ns | 4.589 ns flat at the slow corner | run 10 |
+| Flat timing over both levels | no negative slack | setup -0.965 ns, hold -0.119 ns | run 10 |
+| Four-state reset simulation | no unknown control output | passes on the routed netlists | run 10 |
+| Clock-tree pin slew | 0.4 ns | 0.459 ns flat at the slow corner, on three correlator registers | run 10 |
+| Clock trunk rule | all trunk length | 95% of 43.9 mm (partition) and 84% of 55.3 mm (top) on Metal4 and Metal5 at double width | run 10 |
+| Static IR drop | 3% per rail (2% partition, 1% top) | both levels pass | run 10 |
+| DRC and LVS | clean | both levels clean (the top with the partition as a black box that passed its own) | run 10 |
+| Scan | full scan, chains by clock | 810, 811, 810, 811 in each partition, top 848, 849, 848, 849 (clk_core) and 32 (clk_laser); shift simulation passes on every chain | run 10 |
 | Coverage | 90% of lines and branches | 100% at both levels, six reasoned exclusions | CI |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 16 of 20; partition 29 of 30 and 19 of 20 | CI; partition run 09 |
 | Partition size | about 17,000 cells | 23,902 synthesized, 30,922 routed | run 09 |
-| Top size | about 14,000 cells | 27,478 synthesized, 36,832 routed | run 08 |
+| Top size | about 14,000 cells | 27,491 synthesized, 36,641 routed | run 10 |
 
 ## Using the repository
 
@@ -125,18 +126,23 @@ Closed: specification, interface and review table; bit-exact reference
 model; RTL of both levels, frozen; testbench with twelve runs, all passing at
 140.06 MS/s and from random initial state at gate level; coverage and
 mutants; constraints of both levels in all three modes; scan at both levels;
-the partition routed to GDS and signed off (`SIGNOFF PASS scp_channel`, run
-09); sign-off's rtl and antenna checks pass at both levels.
+the partition routed to GDS and signed off (`SIGNOFF PASS scp_channel`, runs
+09 and 10); the top routed to GDS on it, with DRC, LVS, IR drop and the
+level check passing (run 10); sign-off's rtl and antenna checks pass at
+both levels.
 
-Open: see `signoff/pending`. In short: the top has not been built on the
-signed-off partition. Its global route ran out of vertical tracks by one in
-seven cells of the corridor between the SRAM `u_store_even` and the
-partitions, and with the SRAM's side halo widened to 30 um it routes clean
-but stops when three hold buffers cannot be legalized; the top's last run (08) misses setup by 0.276 ns on four
-correlator paths, has 32 slow pins on nets that its ECO's repairs created and
-17 registers above 150 ps of clock-pin slew at the typical corner, and its
-flat skew is 0.838 ns. The ECO now balances the top's late clock branches,
-repairs slew once more on placement estimates and has a tighter clock-pin
-target; these have not yet run on a top. Part of the clock trunks' wire lies
-on Metal2 and Metal3. `make signoff` ran in one piece through the partition
-in run 09 and stopped at the top's global route (see the run record).
+Open: see `signoff/pending`. In short: the top is routed to GDS on the
+signed-off partition and passes DRC, LVS, IR drop and the level check, but
+misses setup by 0.744 ns at the slow corner on 72 correlator endpoints
+(flat over both levels -0.965 ns), hold by 0.095 ns on seven endpoints
+at the fast corner, slew on 18 pins, clock-pin slew at the typical corner
+on 10 registers, and the flat skew (0.950 ns against 0.6). The setup miss
+comes from the floorplan: the correlator SRAM `u_store_even` blocks 703 um
+of the 860 um column, placement puts correlator cells on both sides of it
+and their wires go round it, which placement estimates do not see (run
+10). Part of the clock trunks' wire lies on Metal2 and Metal3. In run 10
+`make signoff` rebuilt both levels from an empty build folder and signed
+off the partition; the top's route stage stopped once more in its repairs,
+and after two fixes the top was built on by make from that stage and its
+sign-off and the own checks were run in the target's order (see the run
+record).
