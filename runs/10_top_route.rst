@@ -214,16 +214,34 @@ empty build folder (``cannot read file build/signoff/enping_scp/layout/final.v``
 and failed without a verdict. The target now runs both after the top's
 sign-off; the figures above are from their second run, after it.
 
+Trial: TopMetal1 for signals
+============================
+
+TopMetal1 runs north to south in the kit and carries only the column's
+supply straps at the top; the SRAM obstructs Metal1 to Metal4 and the
+partition abstract every layer up to TopMetal1. With signals allowed up to
+TopMetal1 (``set_routing_layers -signal Metal2-TopMetal1``, clocks still on
+Metal4 and Metal5), a global route of this run's placed top in a session of
+its own (not in the flow) read::
+
+  tm1_probe    mode func    roles slow       setup_wns   -0.493 ns  setup_tns     -19.66 ns  hold_wns   -0.442 ns
+
+against -1.799 ns with Metal5 as the top layer, on the same placement and
+the same ideal clocks. It wrote no congestion report. The worst path is
+then a 22-stage correlator accumulator path with no load over 0.054 pF,
+``partial_sum[0]`` to ``sum_b_im[40]``, of the kind that the route stage's
+repairs take back. Detailed routing, the kit's rules on TopMetal1 signal
+wires and the antenna repair on them were not tried.
+
 What is open at the top, and why
 ================================
 
 * Setup: the worst paths are the correlator's accumulator paths whose cells
   lie on both sides of ``u_store_even``. The floorplan's intent, the whole
   correlator in the gap between the SRAM pair, is not held by placement,
-  and the global placer cannot take a fence there. The next step is the
-  floorplan: an arrangement of the SRAM pair that leaves no wall inside the
-  column, judged at placement on global-route timing as in the trials
-  above, then the full top flow.
+  and the global placer cannot take a fence there. The next step is to let
+  the top's signals cross the SRAM on TopMetal1, as in the trial above,
+  and run the full top flow with it.
 * Hold at the fast corner on scan inputs of correlator registers, slew on
   18 pins, typical clock-pin slew on 10 registers and the flat skew: not
   yet traced in this run.

@@ -140,7 +140,9 @@ on 10 registers, and the flat skew (0.950 ns against 0.6). The setup miss
 comes from the floorplan: the correlator SRAM `u_store_even` blocks 703 um
 of the 860 um column, placement puts correlator cells on both sides of it
 and their wires go round it, which placement estimates do not see (run
-10). Part of the clock trunks' wire lies on Metal2 and Metal3. In run 10
+10). A trial with signals allowed on TopMetal1, which crosses the SRAM,
+took the placed top's global-route setup from -1.799 to -0.493 ns; it has
+not yet run through the flow. Part of the clock trunks' wire lies on Metal2 and Metal3. In run 10
 `make signoff` rebuilt both levels from an empty build folder and signed
 off the partition; the top's route stage stopped once more in its repairs,
 and after two fixes the top was built on by make from that stage and its
