@@ -233,15 +233,23 @@ then a 22-stage correlator accumulator path with no load over 0.054 pF,
 repairs take back. Detailed routing, the kit's rules on TopMetal1 signal
 wires and the antenna repair on them were not tried.
 
+The specification's layer plan has the top route its signals on Metal1 to
+Metal5, with TopMetal1 for the grid, and the floorplan check holds the flow
+to Metal5 as the top signal layer. The trial is therefore not taken into
+the flow: it measures what the wall costs, and adopting it would take a
+change of that plan first.
+
 What is open at the top, and why
 ================================
 
 * Setup: the worst paths are the correlator's accumulator paths whose cells
   lie on both sides of ``u_store_even``. The floorplan's intent, the whole
   correlator in the gap between the SRAM pair, is not held by placement,
-  and the global placer cannot take a fence there. The next step is to let
-  the top's signals cross the SRAM on TopMetal1, as in the trial above,
-  and run the full top flow with it.
+  and the global placer cannot take a fence there. Within the plan the
+  next step is the placement of the correlator against the SRAM pair,
+  judged on global-route timing as in the trials above; outside it, signals
+  on TopMetal1 over the SRAM (the trial above), which needs the layer plan
+  changed.
 * Hold at the fast corner on scan inputs of correlator registers, slew on
   18 pins, typical clock-pin slew on 10 registers and the flat skew: not
   yet traced in this run.

@@ -141,8 +141,9 @@ comes from the floorplan: the correlator SRAM `u_store_even` blocks 703 um
 of the 860 um column, placement puts correlator cells on both sides of it
 and their wires go round it, which placement estimates do not see (run
 10). A trial with signals allowed on TopMetal1, which crosses the SRAM,
-took the placed top's global-route setup from -1.799 to -0.493 ns; it has
-not yet run through the flow. Part of the clock trunks' wire lies on Metal2 and Metal3. In run 10
+took the placed top's global-route setup from -1.799 to -0.493 ns, but the
+specification's layer plan keeps the top's signals on Metal1 to Metal5, so
+it is not in the flow. Part of the clock trunks' wire lies on Metal2 and Metal3. In run 10
 `make signoff` rebuilt both levels from an empty build folder and signed
 off the partition; the top's route stage stopped once more in its repairs,
 and after two fixes the top was built on by make from that stage and its
