@@ -1,6 +1,6 @@
-===================================================================
-Run 10: the top through its route stage on the signed-off partition
-===================================================================
+==========================================================================
+Run 10: the top routed to GDS on the signed-off partition, with its misses
+==========================================================================
 
 Run: on a new machine with an empty build folder, ``make signoff`` at commit
 ``8280129`` rebuilt both levels from synthesis; the top was then built on
@@ -33,8 +33,9 @@ Fence
 -----
 
 Run 09's route stage stopped in its shift-mode hold repair with DPL-0036 on
-three hold buffers. ``repair_timing`` legalizes inside the command (two or
-three ``DPL-0005`` reports appear inside each hold repair), past the route
+three hold buffers. ``repair_timing`` legalizes inside the command (three ``DPL-0005``
+reports appear inside that hold repair in run 09's log, two in this run's),
+past the route
 stage's wrapper of ``detailed_placement`` that added repair cells in the
 east strip to the strip's exclusive fence. The route stage now dissolves the
 fence once the link cells are placed beside the east pins
@@ -70,7 +71,7 @@ one track, inside the SRAM's north-east corner, on a clock leaf net::
       bbox = (705.6000, 842.4000) - (712.8000, 849.6000) on Layer -
 
 The repairs now reroute with congestion allowed; the full global route
-after them sets it back and must end without overflow, or the stage stops.
+after them runs without ``-allow_congestion`` again, as before.
 The stage then ran to the end in 53 minutes::
 
   groute       mode func  roles slow,fast  setup_wns -1.958 ns  setup_tns -174.45 ns  hold_wns -0.257 ns
@@ -79,7 +80,9 @@ The stage then ran to the end in 53 minutes::
 
 The congestion report after the repairs lists one gcell over by one
 vertical track at (777.6, 957.6) um, in the corridor north-east of
-``u_store_even``; the global route did not stop on it. Detailed routing
+``u_store_even``; the global route did not stop on it, so a route that
+ends with an overflowed gcell is not caught by the stage, and the detailed
+router is left to resolve it (here it ended with no violations). Detailed routing
 ended with no violations after three optimization iterations, 1,728 mm of
 wire and 241,028 vias, with 16 nets over the antenna ratio for the ECO.
 

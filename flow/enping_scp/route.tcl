@@ -40,7 +40,7 @@ rename global_route top_global_route
 # (124 endpoints, the worst at the correlator SRAM's address pins) stopped
 # in that internal reroute with GRT-0232 (congestion too high), so the
 # repairs run with congestion allowed. The full global route after them
-# sets it back and must end without overflow, or the stage stops.
+# runs without -allow_congestion again.
 proc global_route {args} {
   if {"-start_incremental" in $args} {
     grt::set_allow_congestion 1
