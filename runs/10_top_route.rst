@@ -253,7 +253,18 @@ What is open at the top, and why
   judged on global-route timing as in the trials above; outside it, signals
   on TopMetal1 over the SRAM (the trial above), which needs the layer plan
   changed.
-* Hold at the fast corner on scan inputs of correlator registers, slew on
-  18 pins, typical clock-pin slew on 10 registers and the flat skew: not
-  yet traced in this run.
+* Hold at the fast corner: in the worst path, from
+  ``new_sample[0][53]`` to ``new_sample[0][54]/SCD``, the capturing
+  register hangs on ``clkbuf_3_6__f__08441__split8``, a buffer that the
+  ECO's clock split added for slew, and its clock arrives 0.43 ns after the
+  launching register's on the original buffer (1.763 ns against 1.332 ns,
+  sign-off's fast report)::
+
+    5  161.8093    0.0335    0.2404    1.7100 ^ clkbuf_3_6__f__08441__split8/X (sg13g2_buf_16)
+                   0.1066    0.0529    1.7629 ^ u_overlap_correlator.new_sample[0][54]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+
+  The ECO's hold repair ran after the split, but on the SPEF, in which the
+  split's new net has no parasitics, so it was timed with a wire load model
+  (EST-0027 in the ECO log). Slew on 18 pins, typical clock-pin slew on 10
+  registers and the flat skew were not traced in this run.
 * Trunk rule: part of the clock trunks' wire lies on Metal2 and Metal3.
