@@ -265,6 +265,11 @@ What is open at the top, and why
 
   The ECO's hold repair ran after the split, but on the SPEF, in which the
   split's new net has no parasitics, so it was timed with a wire load model
-  (EST-0027 in the ECO log). Slew on 18 pins, typical clock-pin slew on 10
-  registers and the flat skew were not traced in this run.
+  (EST-0027 in the ECO log). A trial of the ECO (a copy, in a session of
+  its own, on this run's routed database) that repaired hold once more in
+  ``shift`` and ``func`` after its last slew repair on placement estimates
+  found 5 endpoints there and inserted 5 buffers, but ended worse in the
+  flow's own reading: setup -0.892 ns and hold -0.203 ns against -0.687 ns
+  and -0.169 ns. It is not in the flow. Slew on 18 pins, typical clock-pin
+  slew on 10 registers and the flat skew were not traced in this run.
 * Trunk rule: part of the clock trunks' wire lies on Metal2 and Metal3.
