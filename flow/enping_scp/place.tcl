@@ -27,6 +27,93 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_l
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density
 
+# ----------------------------------------------------------------------------
+# Correlator and estimator between the SRAM pair
+# ----------------------------------------------------------------------------
+# Placement estimates run straight across the upper SRAM, but routes go round
+# it through the lane east of the pair, so cells of the correlator on both of
+# its sides lose about 1.5 ns (run 10). A fence does not serve here, because
+# the global placer counts every fixed instance of the core against the
+# region. The gap's units are placed again on their own instead, with every
+# other cell legalized and held and the rows above the gap blocked.
+set upper_sram ""
+foreach sram [flow_macros $sram_master] {
+  if {[$sram getOrient] eq "R0"} {
+    set upper_sram $sram
+  }
+}
+set gap_y1 [expr {[lindex [flow_inst_box $upper_sram] 1] - $sram_halo_pins}]
+
+# Cells of an instance connected to this one, by name
+proc net_neighbours {inst} {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend names [[$other getInst] getName]
+      }
+    }
+  }
+  return $names
+}
+
+# The gap's units, and the placer's timing buffers that serve only them
+set gap_cells {}
+set timing_buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  if {[lindex [split $name .] 0] in $gap_units} {
+    dict set gap_cells $name 1
+  } elseif {[string match place* $name]} {
+    lappend timing_buffers $inst
+  }
+}
+set added 1
+while {$added} {
+  set added 0
+  foreach inst $timing_buffers {
+    set name [$inst getName]
+    if {[dict exists $gap_cells $name]} continue
+    set inside 0
+    set outside 0
+    foreach other [net_neighbours $inst] {
+      if {[dict exists $gap_cells $other]} {
+        incr inside
+      } elseif {![string match place* $other]} {
+        incr outside
+      }
+    }
+    if {$inside > 0 && $outside == 0} {
+      dict set gap_cells $name 1
+      set added 1
+    }
+  }
+}
+
+# The held cells must lie on rows without overlap, since the placer counts
+# a fixed cell by its outline snapped outward to whole rows
+detailed_placement
+set held {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [dict exists $gap_cells [$inst getName]]} continue
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+}
+set above_gap [odb::dbBlockage_create $block [flow_to_dbu $core_x0] [flow_to_dbu $gap_y1] \
+  [flow_to_dbu $core_x1] [flow_to_dbu $core_y1]]
+set beside_strip [odb::dbBlockage_create $block [flow_to_dbu [expr {$core_x1 - $east_strip - $strip_channel}]] \
+  [flow_to_dbu $core_y0] [flow_to_dbu $core_x1] [flow_to_dbu $gap_y1]]
+puts "place: [dict size $gap_cells] cells of $gap_units placed again below y = $gap_y1 um, [llength $held] held"
+global_placement -timing_driven -routability_driven -density $place_density
+odb::dbBlockage_destroy $above_gap
+odb::dbBlockage_destroy $beside_strip
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
 # Chains follow the global placement
 source flow/lib/scan.tcl
 file mkdir [file dirname $stage_dir]/scan
@@ -115,11 +202,22 @@ foreach inst [$block getInsts] {
   }
 }
 set column_area [expr {$column_width * ($core_y1 - $core_y0)}]
+set gap_total 0
+set gap_above 0
+foreach inst [$block getInsts] {
+  if {[lindex [split [$inst getName] .] 0] ni $gap_units || [[$inst getMaster] isBlock]} continue
+  incr gap_total
+  if {[lindex [flow_inst_box $inst] 3] > $gap_y1} {
+    incr gap_above
+  }
+}
 
 set lines {}
 lappend lines [flow_design_summary placed]
 lappend lines [format "column       %.1f %% cells and SRAMs over the column, %d cells outside it unfenced, %d fenced in the east strip" \
     [expr {100.0 * ($cell_area + $sram_area) / $column_area}] $outside $fenced]
+lappend lines [format "gap          %d cells of %s, %d of them above y = %.2f um" \
+    $gap_total [join $gap_units ", "] $gap_above $gap_y1]
 lappend lines [flow_timing_summary placed]
 report_checks -path_delay max -group_path_count 20 -format end > [flow_report_file setup_endpoints]
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 \

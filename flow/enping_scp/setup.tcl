@@ -44,6 +44,9 @@ set sram_halo_back    10
 # with none in 101 s (run 09).
 set sram_halo_side    30
 
+# Units placed in the gap between the SRAM pair, in a placement pass of their own
+set gap_units         {u_overlap_correlator u_phase_estimator}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
