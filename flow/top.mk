@@ -78,7 +78,7 @@ $(TOP)/clock.odb: $(STAMPS)/clock-enping_scp.sha
 # Routing, extraction and GDS
 # ----------------------------------------------------------------------------
 $(eval $(call content_stamp,groute-enping_scp,$(TOP)/clock.odb flow/lib/route.tcl $(TOP_FLOW)/route.tcl \
-  $(TOP_SETUP)))
+  $(TOP_FLOW)/repair.tcl $(TOP_SETUP)))
 
 $(TOP)/groute.odb: $(STAMPS)/groute-enping_scp.sha
 	$(call run_stage,$(TOP)/logs/groute.log,\
@@ -107,16 +107,32 @@ $(TOP)/routed.spef: $(STAMPS)/routed-extract-enping_scp.sha
 	@cp $(TOP)/routed_extract/final.spef $@
 
 $(eval $(call content_stamp,eco-enping_scp,$(TOP)/routed.odb $(TOP)/routed.spef flow/lib/eco.tcl flow/lib/clock_balance.tcl flow/lib/gate_skew.tcl \
-  $(TOP_FLOW)/eco.tcl $(TOP_SETUP)))
+  $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/repair.tcl $(TOP_SETUP)))
 
-$(TOP)/final.odb: $(STAMPS)/eco-enping_scp.sha
+$(TOP)/eco_first.odb: $(STAMPS)/eco-enping_scp.sha
 	$(call run_stage,$(TOP)/logs/eco.log,\
 	  $(TOP_ENV) STAGE_DIR=$(TOP)/eco ROUTED_DB=$(TOP)/routed.odb ROUTED_SPEF=$(TOP)/routed.spef \
 	  $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
-	@cp $(TOP)/eco/final.def $(TOP)/final.def
-	@cp $(TOP)/eco/final.v $(TOP)/final.v
+	@cp $(TOP)/eco/final.spef $(TOP)/eco_first.spef
 	@cp $(TOP)/eco/final.odb $@
 	@cat $(TOP)/eco/eco.rpt
+
+# A second round of the same repairs, on the first round's own extraction.
+# The nets that a round creates (clock splits, repair buffers) have no
+# extracted parasitics inside it, so its hold repair reads them on a wire
+# load model: in run 10 a clock split left seven registers 0.43 ns late at
+# the fast corner.
+$(eval $(call content_stamp,eco2-enping_scp,$(TOP)/eco_first.odb $(TOP)/eco_first.spef flow/lib/eco.tcl \
+  flow/lib/clock_balance.tcl flow/lib/gate_skew.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/repair.tcl $(TOP_SETUP)))
+
+$(TOP)/final.odb: $(STAMPS)/eco2-enping_scp.sha
+	$(call run_stage,$(TOP)/logs/eco2.log,\
+	  $(TOP_ENV) STAGE_DIR=$(TOP)/eco2 ROUTED_DB=$(TOP)/eco_first.odb ROUTED_SPEF=$(TOP)/eco_first.spef \
+	  $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
+	@cp $(TOP)/eco2/final.def $(TOP)/final.def
+	@cp $(TOP)/eco2/final.v $(TOP)/final.v
+	@cp $(TOP)/eco2/final.odb $@
+	@cat $(TOP)/eco2/eco.rpt
 
 $(eval $(call content_stamp,gds-enping_scp,$(TOP)/final.odb $(CHANNEL)/final.gds $(CHANNEL_LEF) scripts/stream_gds.py))
 
@@ -146,9 +162,11 @@ routed-image-enping_scp: $(TOP)/reports/routed.png
 
 .PHONY: routed-image-enping_scp
 .PHONY: floorplan-enping_scp place-enping_scp image-enping_scp clock-enping_scp \
-        groute-enping_scp route-enping_scp eco-enping_scp gds-enping_scp extract-enping_scp
+        groute-enping_scp route-enping_scp eco-first-enping_scp eco-enping_scp gds-enping_scp \
+        extract-enping_scp
 groute-enping_scp: $(TOP)/groute.odb
 route-enping_scp: $(TOP)/routed.odb
+eco-first-enping_scp: $(TOP)/eco_first.odb
 eco-enping_scp: $(TOP)/final.odb
 gds-enping_scp: $(TOP)/final.gds
 extract-enping_scp: $(TOP)/final.spef

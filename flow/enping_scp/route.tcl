@@ -3,6 +3,7 @@
 # ============================================================================
 
 puts "clock: [top_partition_clock_trunks] partition clock nets at double width and spacing"
+source flow/enping_scp/repair.tcl
 
 # The east strip's fence has done its work once the link cells are placed
 # beside the east pins, so it is dissolved before the stage's repairs. In run
