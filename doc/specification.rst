@@ -547,8 +547,11 @@ In the column, from north to south, lie ``marker_capture`` and
 column's east side at mid-height, ``ref_frontend`` opposite ``adc_ref_*``, and
 ``overlap_correlator`` between its two SRAMs at the south end of the column,
 which form a facing pair 560 um apart (the upper one in R0 with its pins
-facing south, the lower one in MX with its pins facing north). ``phase_estimator`` lies beside the correlator. Each channel's
-ADC input registers lie at the west edge opposite its partition.
+facing south, the lower one in MX with its pins facing north).
+``phase_estimator`` lies beside the correlator in the same gap, because a net
+between the gap and the column north of the upper SRAM must go round the
+SRAM through the lane east of the pair. Each channel's ADC input registers
+lie at the west edge opposite its partition.
 
 The top's ports are placed by interface as listed in the following table.
 

@@ -7,7 +7,8 @@ is at the slow corner (1.08 V, 125 C) in ``func`` with OCV, the aging derate
 and 0.21 ns of setup uncertainty, before the clock tree unless noted, where
 hold is not yet judged. From run 05 on, routed figures are the flow's own
 extraction, and the DRC count is the detailed router's; the sign-off figures
-are in the run records and ``signoff.csv``.
+are in the run records and ``signoff.csv``. From run 11 the routed and ECO rows give
+hold at the fast corner with its own derates, as sign-off times it.
 
 === ========================== ============== ======= ======= ======= ========== ===== =============
 run level                      stage reached  WNS ns  TNS ns  hold ns overflow   DRC   cell area um2
@@ -38,17 +39,24 @@ run level                      stage reached  WNS ns  TNS ns  hold ns overflow  
 10  enping_scp                 global route   -1.958  -174.45 -0.257  1          --    --
 10  enping_scp                 routed         -0.709  -11.89  -0.159  0          0     --
 10  enping_scp                 ECO            -0.687  -21.48  -0.169  --         0     571,015
+11  enping_scp, gap placement  placement      +0.171  0.00    --      0          --    491,768
+11  enping_scp                 clock tree     -0.198  -0.96   -0.106  --         --    565,978
+11  enping_scp                 global route   -0.725  -21.03  -0.064  0          --    --
+11  enping_scp, runs removed   global route   -0.355  -17.17  -0.064  0          --    571,991
+11  enping_scp                 routed         -0.026  -0.03   +0.015  --         0     --
+11  enping_scp                 ECO, round 1   +0.106  0.00    -0.019  --         0     --
+11  enping_scp                 ECO, round 2   +0.107  0.00    +0.031  --         0     572,661
 === ========================== ============== ======= ======= ======= ========== ===== =============
 
 Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
 ``03_channel_place_2380x510.rst``, ``04_top_place.rst``,
 ``05_channel_scan_route.rst``, ``06_channel_signoff.rst``,
 ``07_top_scan_route.rst``, ``08_eco_signoff.rst``,
-``09_make_signoff.rst`` and ``10_top_route.rst``. In run 09 the partition's first row is a start
+``09_make_signoff.rst``, ``10_top_route.rst`` and ``11_top_gap_placement.rst``. In run 09 the partition's first row is a start
 that was stopped (synthesis without clock gates on the ``fft_tready``
 enables), and the top's global route stopped with seven overflowed cells. The pictures
-``scp_channel_placed.png`` and ``enping_scp_placed.png`` are from runs 03 and 04b. ``scp_channel_routed.png``
-is from run 09 and ``enping_scp_routed.png`` from run 10, made by
+``scp_channel_placed.png`` and ``enping_scp_placed.png`` are from runs 03 and 11. ``scp_channel_routed.png``
+is from run 09 and ``enping_scp_routed.png`` from run 11, made by
 ``flow/lib/image.tcl`` on each level's final database (as ``make
 routed-image-scp_channel routed-image-enping_scp`` runs it) and reduced to
 1,200 pixels and 64 colours with ``convert -resize 1200x -colors 64``. The placement at 2,380 x 560 um in run 07 uses

@@ -1,19 +1,19 @@
 name,figure,value
 enping_scp,bench_channel_msps,140.056
-enping_scp,cell_area_um2,572175
+enping_scp,cell_area_um2,573499
 enping_scp,core_area_um2,7.61987e+06
 enping_scp,die_area_um2,7.79454e+06
-enping_scp,excepted_endpoints,9654
+enping_scp,excepted_endpoints,9642
 enping_scp,exceptions,10
-enping_scp,hold_slack_ns,-0.095437
+enping_scp,hold_slack_ns,0.03941
 enping_scp,max_delays_ns,47.14
 enping_scp,multicycles,3
 enping_scp,period_ns,7.14
-enping_scp,power_mw,209.348
-enping_scp,setup_slack_ns,-0.743713
+enping_scp,power_mw,208.797
+enping_scp,setup_slack_ns,0.251688
 enping_scp,synth_cells,27491
-enping_scp,timed_endpoints,33078
-enping_scp,wire_length_um,1.72893e+06
+enping_scp,timed_endpoints,33188
+enping_scp,wire_length_um,1.75408e+06
 scp_channel,bench_channel_msps,140.056
 scp_channel,cell_area_um2,492564
 scp_channel,core_area_um2,1.30809e+06

@@ -12,17 +12,17 @@ the hardened partition `scp_channel`. There are ten 256x32 two-port SRAMs.
 
 ![Routed partition](runs/scp_channel_routed.png)
 
-The design is **not signed off**; its partition is. In run 10, on a new
-machine with an empty build folder, `make signoff` rebuilt the partition and
-`signoff run signoff/scp_channel.toml` gave `SIGNOFF PASS scp_channel` (30
-checks passed) with setup +0.114 ns and hold +0.042 ns, as in run 09. The
-top was routed to GDS on that partition: its DRC, LVS
-and level check pass, and `signoff run signoff/enping_scp.toml` leaves
-setup (-0.744 ns on 72 correlator endpoints), hold (-0.095 ns on 7
-endpoints at the fast corner, the worst a scan input), data slew on 18 pins and typical clock-pin slew
-on 10 registers open. The setup miss comes from correlator paths whose
-cells lie on both sides of the SRAM `u_store_even`, which blocks 703 um of
-the 860 um column. Every miss is listed in `signoff/pending`.
+Both levels pass the sign-off command: `signoff run signoff/scp_channel.toml`
+gives `SIGNOFF PASS scp_channel` (30 checks passed, setup +0.114 ns and
+hold +0.042 ns, runs 09 and 10) and `signoff run signoff/enping_scp.toml` gives
+`SIGNOFF PASS enping_scp` (30 checks passed, setup +0.252 ns and hold
++0.039 ns, run 11). The design is still **not signed off**, because three of the
+project's own checks fail: flat timing over both levels (setup -0.061 ns
+on four endpoints inside a partition, hold -0.014 ns on three), the flat
+clock skew (0.632 ns against 0.6) and the clock trunk rule. The top's pass
+comes from its stages and checks run one by one in the order of `make
+signoff`; one uninterrupted `make signoff` from a clean checkout has not
+been run on this state. Every miss is listed in `signoff/pending`.
 
 The RTL is frozen at commit `da7c484` (the segment-buffer fix). Later RTL
 changes need a reason from a report, a review or a failing test. The outlines
@@ -36,26 +36,26 @@ measured figure and the run that gave it. Run records are in `runs/`.
 | target | specification | measured | run |
 |---|---|---|---|
 | clk_core period, partition | 7.14 ns | sign-off setup +0.114 ns, hold +0.042 ns (`SIGNOFF PASS scp_channel`) | run 09 |
-| clk_core period, top | 7.14 ns | sign-off setup -0.744 ns on 72 correlator endpoints; hold -0.095 ns on 7 endpoints at the fast corner, the worst a scan input | run 10 |
+| clk_core period, top | 7.14 ns | sign-off setup +0.252 ns, hold +0.039 ns (`SIGNOFF PASS enping_scp`) | run 11 |
 | Sustained throughput per channel | 140 MS/s | 140.06 MS/s | bench `+test=workload` |
 | Partition utilization | 53% | 52.4% routed | run 09 |
-| Channels between partitions | at most 30 um | 20 um | run 10 |
+| Channels between partitions | at most 30 um | 20 um | run 11 |
 | Band between the partition SRAMs | no overflow | 44.8% dense, no overflow | run 06 |
 | `fft_chN_tready` into the partition | positive slack | +0.125 ns into the output stage's clock gate after a 5.14 ns partition budget (sign-off), with two clock buffers ahead of the gate | run 09 |
 | Correction latency | 48 cycles | at most 46, checked by an RTL assertion in every bench run | bench |
-| Clock skew over all clk_core registers, flat | 0.6 ns | 0.950 ns at the slow corner, 0.629 typical, 0.474 fast | run 10 |
-| Insertion at the top | 5.1 ns | 4.589 ns flat at the slow corner | run 10 |
-| Flat timing over both levels | no negative slack | setup -0.965 ns, hold -0.119 ns | run 10 |
-| Four-state reset simulation | no unknown control output | passes on the routed netlists | run 10 |
-| Clock-tree pin slew | 0.4 ns | 0.459 ns flat at the slow corner, on three correlator registers | run 10 |
-| Clock trunk rule | all trunk length | 95% of 43.9 mm (partition) and 84% of 55.3 mm (top) on Metal4 and Metal5 at double width | run 10 |
-| Static IR drop | 3% per rail (2% partition, 1% top) | both levels pass | run 10 |
-| DRC and LVS | clean | both levels clean (the top with the partition as a black box that passed its own) | run 10 |
-| Scan | full scan, chains by clock | 810, 811, 810, 811 in each partition, top 848, 849, 848, 849 (clk_core) and 32 (clk_laser); shift simulation passes on every chain | run 10 |
+| Clock skew over all clk_core registers, flat | 0.6 ns | 0.632 ns at the slow corner, 0.455 typical, 0.323 fast | run 11 |
+| Insertion at the top | 5.1 ns | 4.238 ns flat at the slow corner | run 11 |
+| Flat timing over both levels | no negative slack | setup -0.061 ns (4 endpoints inside `u_channel1`), hold -0.014 ns (3 endpoints) | run 11 |
+| Four-state reset simulation | no unknown control output | passes on the routed netlists | run 11 |
+| Clock-tree pin slew | 0.4 ns | 0.363 ns flat at the slow corner | run 11 |
+| Clock trunk rule | all trunk length | 95% of 43.9 mm (partition) and 91% of 52.3 mm (top) on Metal4 and Metal5 at double width | run 11 |
+| Static IR drop | 3% per rail (2% partition, 1% top) | both levels pass | runs 10, 11 |
+| DRC and LVS | clean | both levels clean (the top with the partition as a black box that passed its own) | runs 10, 11 |
+| Scan | full scan, chains by clock | 810, 811, 810, 811 in each partition, top 848, 849, 848, 849 (clk_core) and 32 (clk_laser); shift simulation passes on every chain | run 11 |
 | Coverage | 90% of lines and branches | 100% at both levels, six reasoned exclusions | CI |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 16 of 20; partition 29 of 30 and 19 of 20 | CI; partition run 09 |
 | Partition size | about 17,000 cells | 23,902 synthesized, 30,922 routed | run 09 |
-| Top size | about 14,000 cells | 27,491 synthesized, 36,641 routed | run 10 |
+| Top size | about 14,000 cells | 27,491 synthesized, 37,153 routed | run 11 |
 
 ## Using the repository
 
@@ -90,7 +90,12 @@ slew, capacitance, hold and setup, then slew and capacitance once more on
 placement estimates for the nets that the repairs created; it legalizes only
 the cells that changed, reroutes the changed nets and every clock net, and
 repairs antennas on the detailed routes. The GDS, the extraction and the
-partition's views are written from its output.
+partition's views are written from its output. At the top the stage runs twice,
+the second round on the first round's own extraction, so that the nets that
+the first round created are repaired on extracted parasitics (`make
+eco-first-enping_scp` stops after the first round). At the top, setup
+repair is also followed by the removal of series runs of four or more
+rebuffer cells (`flow/enping_scp/repair.tcl`).
 
 The project's own checks, each with a target that runs it on a bad input and
 must see it fail, cover what the sign-off command does not measure: flat
@@ -127,25 +132,21 @@ model; RTL of both levels, frozen; testbench with twelve runs, all passing at
 140.06 MS/s and from random initial state at gate level; coverage and
 mutants; constraints of both levels in all three modes; scan at both levels;
 the partition routed to GDS and signed off (`SIGNOFF PASS scp_channel`, runs
-09 and 10); the top routed to GDS on it, with DRC, LVS, IR drop and the
-level check passing (run 10); sign-off's rtl and antenna checks pass at
-both levels.
+09 and 10); the top routed to GDS on it and passing the sign-off command
+(`SIGNOFF PASS enping_scp`, run 11).
 
-Open: see `signoff/pending`. In short: the top is routed to GDS on the
-signed-off partition and passes DRC, LVS, IR drop and the level check, but
-misses setup by 0.744 ns at the slow corner on 72 correlator endpoints
-(flat over both levels -0.965 ns), hold by 0.095 ns on seven endpoints
-at the fast corner, slew on 18 pins, clock-pin slew at the typical corner
-on 10 registers, and the flat skew (0.950 ns against 0.6). The setup miss
-comes from the floorplan: the correlator SRAM `u_store_even` blocks 703 um
-of the 860 um column, placement puts correlator cells on both sides of it
-and their wires go round it, which placement estimates do not see (run
-10). A trial with signals allowed on TopMetal1, which crosses the SRAM,
-took the placed top's global-route setup from -1.799 to -0.493 ns, but the
-specification's layer plan keeps the top's signals on Metal1 to Metal5, so
-it is not in the flow. Part of the clock trunks' wire lies on Metal2 and Metal3. In run 10
-`make signoff` rebuilt both levels from an empty build folder and signed
-off the partition; the top's route stage stopped once more in its repairs,
-and after two fixes the top was built on by make from that stage and its
-sign-off and the own checks were run in the target's order (see the run
-record).
+Open: see `signoff/pending`. In short: flat timing over both levels misses
+setup by 0.061 ns on four endpoints inside `u_channel1`, on a path that the
+partition's own sign-off passes, and hold by 0.014 ns on three `fft_ch3_tready`
+endpoints, which the top's sign-off passes on the partition's timing model;
+the flat `clk_core` skew is 0.632 ns against 0.6 at the slow corner; and 9%
+of the top's clock trunk wire (5% of the partition's) lies off Metal4 and
+Metal5 or at minimum width. Both levels are about twice the planned size.
+
+The top's setup miss of run 10 (-0.744 ns) came from the floorplan: the
+correlator SRAM `u_store_even` blocks 703 um of the 860 um column, and
+placement put correlator cells on both of its sides. Since run 11 the
+placement stage places the correlator and the phase estimator a second time
+on their own, in the gap between the SRAM pair, and the route stage and ECO
+take out the series runs of buffers that setup repair strings; the ECO runs
+in two rounds (see the run 11 record).
