@@ -161,7 +161,12 @@ pending rows were removed and the run repeated with ``--record``:
 The recorded figures moved from run 10 as follows: setup slack -0.744 to
 +0.252 ns, hold slack -0.095 to +0.039 ns, cell area 572,175 to 573,500 um2, power
 209.3 to 208.8 mW, wire 1.729 to 1.754 m, excepted endpoints 9,654 to
-9,642.
+9,642. A second full run on the same database, without ``--record``, in a
+folder of its own, compared the recorded figures and gave::
+
+  PASS  drc          3 of 3 items passed
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS enping_scp: 31 passed; not applicable: frozen, rebuilt, faults
 
 Own checks
 ==========
@@ -191,12 +196,25 @@ bad inputs      each check failed on its bad input, as it must
 
 The flat setup miss lies inside ``u_channel1``, from
 ``u_nco.phase_index[2]`` to ``u_nco.falling[3]``, a path that the
-partition's own sign-off passes; flat, the partition's clock arrives
-through the top's leaf buffer ``clkbuf_leaf_8_clk_core`` with 0.25 pF of
-load. The flat hold miss is ``fft_ch3_tready`` into
-``u_channel3``'s ``u_output_stage.ready_q``, which the top's sign-off, on
-the partition's timing model, passes. Neither was traced further in this
-run.
+partition's own sign-off passes. Its data runs through five
+``sg13g2_buf_1`` fanout buffers with slews of 0.3 to 0.45 ns and reaches
+the register with 0.716 ns of slew, so its setup time is 0.540 ns; flat,
+the partition's clock arrives through the top's leaf buffer
+``clkbuf_leaf_8_clk_core`` with 0.25 pF of load::
+
+     3    0.250    0.089    0.214    1.221 ^ clkbuf_leaf_8_clk_core/X (sg13g2_buf_16)
+     2    0.041    0.048    0.351    1.571 ^ u_channel1/clkbuf_0_clk_core/X (sg13g2_buf_16)
+     ...
+     8    0.074    0.384    0.552    7.951 v u_channel1/fanout2828/X (sg13g2_buf_1)
+                   0.716    0.010   10.067 v u_channel1/u_nco.falling[3]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+
+The slews point to the partition's buffering (``sg13g2_buf_1`` on loads of
+0.06 to 0.09 pF). A change there changes the views that the top is built
+on, so none was made in this run.
+
+The flat hold miss is ``fft_ch3_tready`` into ``u_channel3``'s
+``u_output_stage.ready_q``, which the top's sign-off, on the partition's
+timing model, passes. It was not traced further in this run.
 
 What is open, and why
 =====================
