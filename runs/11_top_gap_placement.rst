@@ -224,6 +224,11 @@ What is open, and why
   internal paths see the clock that the top delivers, and the flat skew
   spans both trees.
 * Trunk rule: as before, in shorter pieces at the top.
-* One uninterrupted ``make signoff`` from an empty build folder was not run
-  on this state; the partition's stages and sign-off were not repeated,
-  because none of their inputs changed since run 10.
+* ``make signoff`` was then run once on this state, with this run's build
+  folder, so that every stage was up to date and only the sign-off runs and
+  the own checks ran. It gave ``SIGNOFF PASS scp_channel`` (30 passed),
+  ``SIGNOFF PASS enping_scp`` (31 passed) and the own checks' figures
+  above, and ended with ``signoff: failed: signoff-trunk
+  signoff-flat-timing signoff-clock-tree``. A run from an empty build
+  folder was not repeated; the last was run 10's, and the partition's
+  inputs have not changed since.

@@ -15,14 +15,15 @@ the hardened partition `scp_channel`. There are ten 256x32 two-port SRAMs.
 Both levels pass the sign-off command: `signoff run signoff/scp_channel.toml`
 gives `SIGNOFF PASS scp_channel` (30 checks passed, setup +0.114 ns and
 hold +0.042 ns, runs 09 and 10) and `signoff run signoff/enping_scp.toml` gives
-`SIGNOFF PASS enping_scp` (30 checks passed, setup +0.252 ns and hold
+`SIGNOFF PASS enping_scp` (31 checks passed, setup +0.252 ns and hold
 +0.039 ns, run 11). The design is still **not signed off**, because three of the
 project's own checks fail: flat timing over both levels (setup -0.061 ns
 on four endpoints inside a partition, hold -0.014 ns on three), the flat
-clock skew (0.632 ns against 0.6) and the clock trunk rule. The top's pass
-comes from its stages and checks run one by one in the order of `make
-signoff`; one uninterrupted `make signoff` from a clean checkout has not
-been run on this state. Every miss is listed in `signoff/pending`.
+clock skew (0.632 ns against 0.6) and the clock trunk rule. `make signoff`
+on this state, with the build folder of run 11 (every stage up to date),
+gives both passes and fails only those three checks; the last run of it
+from an empty build folder was run 10's. Every miss is listed in
+`signoff/pending`.
 
 The RTL is frozen at commit `da7c484` (the segment-buffer fix). Later RTL
 changes need a reason from a report, a review or a failing test. The outlines
