@@ -173,14 +173,23 @@ $(CHANNEL)/groute.odb: $(STAMPS)/groute-scp_channel.sha
 	@cp $(CHANNEL)/route/groute.odb $@
 	@cat $(CHANNEL)/route/route.rpt
 
-$(eval $(call content_stamp,route-scp_channel,$(CHANNEL)/groute.odb flow/lib/detail_route.tcl $(CHANNEL_SETUP)))
+# Detailed route, then straight trunk pin access in a session of its own
+# (flow/lib/trunk_route.tcl), since the router keeps its own copy of the
+# design for the rest of a session.
+TRUNK_ROUTE := flow/lib/trunk_route.tcl flow/lib/trunk_access.tcl
+
+$(eval $(call content_stamp,route-scp_channel,$(CHANNEL)/groute.odb flow/lib/detail_route.tcl $(TRUNK_ROUTE) $(CHANNEL_SETUP)))
 
 $(CHANNEL)/routed.odb: $(STAMPS)/route-scp_channel.sha
 	$(call run_stage,$(CHANNEL)/logs/detail_route.log,\
 	  DESIGN=scp_channel STAGE_DIR=$(CHANNEL)/route GROUTE_DB=$(CHANNEL)/groute.odb \
 	  $(OPENROAD) -no_init -exit flow/lib/detail_route.tcl)
-	@cp $(CHANNEL)/route/routed.odb $@
+	$(call run_stage,$(CHANNEL)/logs/route_trunk.log,\
+	  DESIGN=scp_channel STAGE_DIR=$(CHANNEL)/route_trunk ROUTED_DB=$(CHANNEL)/route/routed.odb \
+	  $(OPENROAD) -no_init -exit flow/lib/trunk_route.tcl)
+	@cp $(CHANNEL)/route_trunk/routed.odb $@
 	@grep -E 'Total wire length|Total number of vias|Number of violations' $(CHANNEL)/logs/detail_route.log | tail -3
+	@grep -E 'trunk access|Number of violations' $(CHANNEL)/logs/route_trunk.log | tail -8
 
 # Closure repairs on the routed database: electrical, timing and antennas.
 # The routed database is extracted first, in a session of its own.
@@ -192,17 +201,23 @@ $(CHANNEL)/routed.spef: $(STAMPS)/routed-extract-scp_channel.sha
 	  $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
 	@cp $(CHANNEL)/routed_extract/final.spef $@
 
+# The ECO routes every clock net again, so its database gets the same
+# trunk pin access pass. The ECO's own report times its wires before it.
 $(eval $(call content_stamp,eco-scp_channel,$(CHANNEL)/routed.odb $(CHANNEL)/routed.spef flow/lib/eco.tcl flow/lib/clock_balance.tcl \
-  flow/lib/gate_skew.tcl flow/lib/clock_trim.tcl flow/lib/clock_share.tcl $(CHANNEL_SETUP)))
+  flow/lib/gate_skew.tcl flow/lib/clock_trim.tcl flow/lib/clock_share.tcl $(TRUNK_ROUTE) $(CHANNEL_SETUP)))
 
 $(CHANNEL)/final.odb: $(STAMPS)/eco-scp_channel.sha
 	$(call run_stage,$(CHANNEL)/logs/eco.log,\
 	  DESIGN=scp_channel STAGE_DIR=$(CHANNEL)/eco ROUTED_DB=$(CHANNEL)/routed.odb ROUTED_SPEF=$(CHANNEL)/routed.spef \
 	  $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
-	@cp $(CHANNEL)/eco/final.def $(CHANNEL)/final.def
-	@cp $(CHANNEL)/eco/final.v $(CHANNEL)/final.v
-	@cp $(CHANNEL)/eco/final.odb $@
 	@cat $(CHANNEL)/eco/eco.rpt
+	$(call run_stage,$(CHANNEL)/logs/eco_trunk.log,\
+	  DESIGN=scp_channel STAGE_DIR=$(CHANNEL)/eco_trunk ROUTED_DB=$(CHANNEL)/eco/final.odb \
+	  $(OPENROAD) -no_init -exit flow/lib/trunk_route.tcl)
+	@grep -E 'trunk access|Number of violations' $(CHANNEL)/logs/eco_trunk.log | tail -8
+	@cp $(CHANNEL)/eco_trunk/final.def $(CHANNEL)/final.def
+	@cp $(CHANNEL)/eco_trunk/final.v $(CHANNEL)/final.v
+	@cp $(CHANNEL)/eco_trunk/routed.odb $@
 
 $(CHANNEL)/final.v $(CHANNEL)/final.def: $(CHANNEL)/final.odb ;
 

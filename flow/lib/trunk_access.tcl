@@ -1,0 +1,1000 @@
+# ============================================================================
+# trunk_access.tcl : straight via stacks at clock trunk pins
+# ============================================================================
+# The detailed router has no lowest layer per net, so it reaches a trunk
+# buffer's Metal1 pin through Metal2 and Metal3 to whatever Metal4 track
+# its track assignment chose, often a few microns away. Each such jog is
+# replaced after routing by a via stack on the pin and a double-width
+# Metal4 and Metal5 path, and the nets in the way are routed again around
+# the trunk wires. Those stay FIXED meanwhile, so that the router keeps them,
+# and fenced by obstructions, because the router reads them at the default
+# width. The router must read the edited database afresh
+# (flow/lib/trunk_route.tcl).
+
+# ----------------------------------------------------------------------------
+# Wires as item lists
+# ----------------------------------------------------------------------------
+# A wire as a list of
+#   seg LAYER RULE X0 Y0 EXT0 X1 Y1 EXT1   (RULE a layer rule or NULL, EXT -1
+#                                           for the default extension)
+#   via VIA X Y
+#   rect LAYER X Y DX0 DY0 DX1 DY1        (router patch)
+# The decoder's getRect cannot be called from Tcl, so patch offsets are
+# read from the raw opcodes (a patch is opcode 14 and three operands).
+proc access_patches {wire} {
+  set patches {}
+  set count [$wire length]
+  for {set i 0} {$i < $count} {incr i} {
+    if {([$wire getOpcode $i] & 0x1f) != 14} continue
+    set offsets [list [$wire getData $i]]
+    for {set k 1} {$k <= 3} {incr k} {
+      lappend offsets [$wire getData [expr {$i + $k}]]
+    }
+    lappend patches $offsets
+    incr i 3
+  }
+  return $patches
+}
+
+proc access_items {wire} {
+  set items {}
+  set patches [access_patches $wire]
+  set patch 0
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer NULL
+  set rule NULL
+  set point {}
+  set extension -1
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+
+    if {$opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_JUNCTION
+        || $opcode == $::odb::dbWireDecoder_SHORT} {
+      set layer [$decoder getLayer]
+      set rule NULL
+      set point {}
+    } elseif {$opcode == $::odb::dbWireDecoder_RULE} {
+      set rule [$decoder getRule]
+    } elseif {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      if {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint_ext] x y next_extension
+      } else {
+        lassign [$decoder getPoint] x y
+        set next_extension -1
+      }
+      if {[llength $point] == 2 && [list $x $y] ne $point} {
+        lassign $point x0 y0
+        lappend items [list seg $layer $rule $x0 $y0 $extension $x $y $next_extension]
+      }
+      set point [list $x $y]
+      set extension $next_extension
+    } elseif {$opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA} {
+      set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      lassign $point x y
+      lappend items [list via $via $x $y]
+      set layer [$decoder getLayer]
+      if {$rule ne "NULL"} {
+        set rule [[$rule getNonDefaultRule] getLayerRule $layer]
+      }
+      set extension -1
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      lassign $point x y
+      lappend items [list rect $layer $x $y {*}[lindex $patches $patch]]
+      incr patch
+    } elseif {$opcode == $::odb::dbWireDecoder_VWIRE} {
+      error "[[$wire getNet] getName]: virtual wire"
+    }
+  }
+  return $items
+}
+
+# Every item becomes a path of its own. Identical items are written once.
+proc access_write {net items type} {
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [$net getWire]
+  foreach item [lsort -unique $items] {
+    switch [lindex $item 0] {
+      seg {
+        lassign $item kind layer rule x0 y0 extension0 x1 y1 extension1
+        if {$rule ne "NULL"} {
+          $encoder newPath $layer $type $rule
+        } else {
+          $encoder newPath $layer $type
+        }
+        if {$extension0 >= 0} { $encoder addPoint $x0 $y0 $extension0 } else { $encoder addPoint $x0 $y0 }
+        if {$extension1 >= 0} { $encoder addPoint $x1 $y1 $extension1 } else { $encoder addPoint $x1 $y1 }
+      }
+      via {
+        lassign $item kind via x y
+        $encoder newPath [$via getBottomLayer] $type
+        $encoder addPoint $x $y
+        $encoder addTechVia $via
+      }
+      rect {
+        lassign $item kind layer x y dx0 dy0 dx1 dy1
+        $encoder newPath $layer $type
+        $encoder addPoint $x $y
+        $encoder addRect $dx0 $dy0 $dx1 $dy1
+      }
+    }
+  }
+  $encoder end
+}
+
+# Metal of an item as {LAYER BOX} pairs
+proc access_shapes {item} {
+  set shapes {}
+  switch [lindex $item 0] {
+    seg {
+      lassign $item kind layer rule x0 y0 extension0 x1 y1 extension1
+      set width [expr {$rule ne "NULL" ? [$rule getWidth] : [$layer getWidth]}]
+      set half [expr {$width / 2}]
+      if {$extension0 < 0} { set extension0 $half }
+      if {$extension1 < 0} { set extension1 $half }
+      if {$x0 > $x1 || $y0 > $y1} {
+        lassign [list $x1 $y1 $extension1 $x0 $y0 $extension0] x0 y0 extension0 x1 y1 extension1
+      }
+      if {$y0 == $y1} {
+        set box [list [expr {$x0 - $extension0}] [expr {$y0 - $half}] [expr {$x1 + $extension1}] [expr {$y0 + $half}]]
+      } else {
+        set box [list [expr {$x0 - $half}] [expr {$y0 - $extension0}] [expr {$x0 + $half}] [expr {$y1 + $extension1}]]
+      }
+      lappend shapes [list [$layer getName] $box]
+    }
+    via {
+      lassign $item kind via x y
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        lappend shapes [list [$layer getName] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]]
+      }
+    }
+    rect {
+      lassign $item kind layer x y dx0 dy0 dx1 dy1
+      lappend shapes [list [$layer getName] [list [expr {$x + min($dx0, $dx1)}] [expr {$y + min($dy0, $dy1)}] \
+          [expr {$x + max($dx0, $dx1)}] [expr {$y + max($dy0, $dy1)}]]]
+    }
+  }
+  return $shapes
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc access_placed {inst box} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set a0 [$box xMin]
+  set b0 [$box yMin]
+  set a1 [$box xMax]
+  set b1 [$box yMax]
+  switch [$inst getOrient] {
+    R0      { set local [list $a0 $b0 $a1 $b1] }
+    MX      { set local [list $a0 [expr {$height - $b1}] $a1 [expr {$height - $b0}]] }
+    MY      { set local [list [expr {$width - $a1}] $b0 [expr {$width - $a0}] $b1] }
+    R180    { set local [list [expr {$width - $a1}] [expr {$height - $b1}] [expr {$width - $a0}] [expr {$height - $b0}]] }
+    default { error "[$inst getName] in [$inst getOrient]" }
+  }
+  lassign $local a0 b0 a1 b1
+  lassign [$inst getLocation] x y
+  return [list [expr {$x + $a0}] [expr {$y + $b0}] [expr {$x + $a1}] [expr {$y + $b1}]]
+}
+
+# Pin shapes of a net as {TERMINAL LAYER BOX}
+proc access_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq "NULL"} continue
+        lappend pins [list $iterm [[$box getTechLayer] getName] [access_placed $inst $box]]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pins [list $bterm [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc access_inside {box x y} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
+proc access_on_seg {item x y} {
+  lassign $item kind layer rule x0 y0 extension0 x1 y1
+  return [expr {$x >= min($x0, $x1) && $x <= max($x0, $x1) && $y >= min($y0, $y1) && $y <= max($y0, $y1)}]
+}
+
+# ----------------------------------------------------------------------------
+# Connectivity
+# ----------------------------------------------------------------------------
+proc access_root {parent_name node} {
+  upvar 1 $parent_name parent
+  while {[dict get $parent $node] ne $node} {
+    set node [dict get $parent $node]
+  }
+  return $node
+}
+
+proc access_join {parent_name a b} {
+  upvar 1 $parent_name parent
+  set ra [access_root parent $a]
+  set rb [access_root parent $b]
+  if {$ra ne $rb} {
+    dict set parent $ra $rb
+  }
+}
+
+# 1 when the items join every terminal of the net. Segments are found by
+# layer in 5 um columns and rows, and patches join nothing.
+proc access_connected {items pins} {
+  set parent [dict create]
+  set segments [dict create]
+  set bucket 5000
+  set index 0
+  foreach item $items {
+    dict set parent $index $index
+    if {[lindex $item 0] eq "seg"} {
+      lassign $item kind layer rule x0 y0 extension0 x1 y1
+      set name [$layer getName]
+      for {set i [expr {min($x0, $x1) / $bucket}]} {$i <= max($x0, $x1) / $bucket} {incr i} {
+        for {set j [expr {min($y0, $y1) / $bucket}]} {$j <= max($y0, $y1) / $bucket} {incr j} {
+          dict lappend segments "$name,$i,$j" $index
+        }
+      }
+    }
+    incr index
+  }
+
+  # Items and terminals touching a point on a layer
+  set touch {apply {{segments items bucket layer x y} {
+    set found {}
+    set key "$layer,[expr {$x / $bucket}],[expr {$y / $bucket}]"
+    if {[dict exists $segments $key]} {
+      foreach index [dict get $segments $key] {
+        if {[access_on_seg [lindex $items $index] $x $y]} {
+          lappend found $index
+        }
+      }
+    }
+    return $found
+  }}}
+
+  set vias [dict create]
+  set index 0
+  foreach item $items {
+    switch [lindex $item 0] {
+      seg {
+        lassign $item kind layer rule x0 y0 extension0 x1 y1
+        foreach point [list [list $x0 $y0] [list $x1 $y1]] {
+          foreach other [{*}$touch $segments $items $bucket [$layer getName] {*}$point] {
+            access_join parent $index $other
+          }
+        }
+      }
+      via {
+        lassign $item kind via x y
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          foreach other [{*}$touch $segments $items $bucket [$layer getName] $x $y] {
+            access_join parent $index $other
+          }
+          set key "[$layer getName] $x $y"
+          if {[dict exists $vias $key]} {
+            access_join parent $index [dict get $vias $key]
+          }
+          dict set vias $key $index
+        }
+      }
+    }
+    incr index
+  }
+
+  set terminals [dict create]
+  foreach pin $pins {
+    lassign $pin terminal layer box
+    set node "pin $terminal"
+    if {![dict exists $terminals $node]} {
+      dict set parent $node $node
+      dict set terminals $node 1
+    }
+    set index 0
+    foreach item $items {
+      switch [lindex $item 0] {
+        seg {
+          lassign $item kind segment_layer rule x0 y0 extension0 x1 y1
+          if {[$segment_layer getName] eq $layer
+              && ([access_inside $box $x0 $y0] || [access_inside $box $x1 $y1])} {
+            access_join parent $node $index
+          }
+        }
+        via {
+          lassign $item kind via x y
+          if {$layer in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+              && [access_inside $box $x $y]} {
+            access_join parent $node $index
+          }
+        }
+      }
+      incr index
+    }
+  }
+  set roots {}
+  foreach node [dict keys $terminals] {
+    lappend roots [access_root parent $node]
+  }
+  return [expr {[llength [lsort -unique $roots]] <= 1}]
+}
+
+# ----------------------------------------------------------------------------
+# Neighbours
+# ----------------------------------------------------------------------------
+# Every shape from Metal2 to Metal5 in 5 um buckets, as {OWNER BOX KIND}.
+# Wires of nets without a non-default rule are of kind wire and may be
+# cleared for routing again. Supply wires, trunk wires, macro pins and
+# obstructions are of kind fixed.
+proc access_add {owner layer box kind} {
+  if {$layer ni {Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5}} return
+  lassign $box x0 y0 x1 y1
+  for {set i [expr {$x0 / $::access_bucket}]} {$i <= $x1 / $::access_bucket} {incr i} {
+    for {set j [expr {$y0 / $::access_bucket}]} {$j <= $y1 / $::access_bucket} {incr j} {
+      dict lappend ::access_index "$layer,$i,$j" [list $owner $box $kind]
+    }
+  }
+}
+
+proc access_index {block} {
+  set ::access_bucket 5000
+  set ::access_index [dict create]
+  foreach net [$block getNets] {
+    set owner [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      set kind [expr {[$net getNonDefaultRule] eq "NULL" ? "wire" : "fixed"}]
+      foreach item [access_items [$net getWire]] {
+        foreach shape [access_shapes $item] {
+          access_add $owner {*}$shape $kind
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          lassign [$sbox getViaXY] x y
+          foreach box [$via getBoxes] {
+            access_add $owner [[$box getTechLayer] getName] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] fixed
+          }
+        } else {
+          access_add $owner [[$sbox getTechLayer] getName] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] fixed
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          access_add $owner [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] fixed
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    foreach box [$master getObstructions] {
+      if {[$box getTechLayer] eq "NULL"} continue
+      access_add "[$inst getName] obstruction" [[$box getTechLayer] getName] [access_placed $inst $box] fixed
+    }
+    foreach iterm [$inst getITerms] {
+      set owner "[$inst getName]/[[$iterm getMTerm] getName]"
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] eq "NULL"} continue
+          access_add $owner [[$box getTechLayer] getName] [access_placed $inst $box] fixed
+        }
+      }
+    }
+  }
+}
+
+# 1 when no fixed shape of another owner lies within space of the box.
+# Wires of other nets within space are noted in ::access_victims. The
+# net's own metal must touch the box or keep the space, and its own cuts
+# must coincide with a planned cut or keep the space, except the shapes in
+# ::access_ignore, which are about to go.
+proc access_clear {self layer box space {strict 1}} {
+  lassign $box x0 y0 x1 y1
+  set a0 [expr {$x0 - $space}]
+  set b0 [expr {$y0 - $space}]
+  set a1 [expr {$x1 + $space}]
+  set b1 [expr {$y1 + $space}]
+  for {set i [expr {$a0 / $::access_bucket}]} {$i <= $a1 / $::access_bucket} {incr i} {
+    for {set j [expr {$b0 / $::access_bucket}]} {$j <= $b1 / $::access_bucket} {incr j} {
+      if {![dict exists $::access_index "$layer,$i,$j"]} continue
+      foreach entry [dict get $::access_index "$layer,$i,$j"] {
+        lassign $entry owner other kind
+        lassign $other c0 d0 c1 d1
+        set dx [expr {max(0, $c0 - $x1, $x0 - $c1)}]
+        set dy [expr {max(0, $d0 - $y1, $y0 - $d1)}]
+        set distance [expr {hypot($dx, $dy)}]
+        if {$distance >= $space} continue
+        if {$owner eq $self} {
+          if {!$strict || [dict exists $::access_ignore "$layer $other"]} continue
+          if {[string match Via* $layer]} {
+            if {$other ne $box} {
+              return 0
+            }
+          } elseif {$distance > 0} {
+            if {![info exists ::access_near]} {
+              return 0
+            }
+            lappend ::access_near [list $layer $box $other]
+          }
+          continue
+        }
+        if {$kind ne "wire"} {
+          if {$strict} {
+            return 0
+          }
+          continue
+        }
+        dict set ::access_victims $owner 1
+      }
+    }
+  }
+  return 1
+}
+
+# ----------------------------------------------------------------------------
+# Straight access for one pin
+# ----------------------------------------------------------------------------
+# Patches that bring the Metal2, Metal3 and Metal4 metal of a via stack to
+# the minimum area, along each layer's direction, tried on either side.
+# They are 0.57 um long like the router's own, which with the via pads
+# just reach the 0.144 um2 minimum.
+proc access_patch_choices {layer x y} {
+  if {[$layer getDirection] eq "VERTICAL"} {
+    return [list [list rect $layer $x $y -100 -570 100 0] [list rect $layer $x $y -100 0 100 570]]
+  }
+  return [list [list rect $layer $x $y -570 -100 0 100] [list rect $layer $x $y 0 -100 570 100]]
+}
+
+# A planned piece is clear at the trunk spacing on a trunk wire and at
+# the via spacing elsewhere.
+proc access_fits {self item} {
+  set space $::access_via_space
+  if {[lindex $item 0] eq "seg" && [lindex $item 2] ne "NULL"} {
+    set space [[lindex $item 2] getSpacing]
+  }
+  foreach shape [access_shapes $item] {
+    lassign $shape layer box
+    if {![access_clear $self $layer $box [expr {[string match Via* $layer] ? $::access_cut_space : $space}]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Gap between two boxes, or their common span along an axis
+proc access_gap {box other} {
+  lassign $box x0 y0 x1 y1
+  lassign $other c0 d0 c1 d1
+  set a0 [expr {min($x1, $c1)}]
+  set a1 [expr {max($x0, $c0)}]
+  set b0 [expr {min($y1, $d1)}]
+  set b1 [expr {max($y0, $d0)}]
+  return [list [expr {min($a0, $a1)}] [expr {min($b0, $b1)}] [expr {max($a0, $a1)}] [expr {max($b0, $b1)}]]
+}
+
+# 1 when a shape of the plan fills the gap between each planned shape and
+# the net's own metal that lies closer than the layer's spacing. A stack
+# one track beside its own trunk wire is joined to it by the Metal4 step.
+proc access_near_filled {plan} {
+  foreach near $::access_near {
+    lassign $near layer box other
+    set gap [access_gap $box $other]
+    set filled 0
+    foreach item $plan {
+      foreach shape [access_shapes $item] {
+        lassign $shape fill_layer fill
+        if {$fill_layer eq $layer && [access_inside $fill {*}[lrange $gap 0 1]]
+            && [access_inside $fill {*}[lrange $gap 2 3]]} {
+          set filled 1
+          break
+        }
+      }
+      if {$filled} break
+    }
+    if {!$filled} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# 1 when any two of the plan's own metal shapes on a layer touch, keep
+# the layer's spacing or have the gap between them filled by a third. The
+# router reads a trunk wire at the default width, so it cannot see a stack
+# pad one track beside the net's own wire.
+proc access_apart {plan} {
+  set shapes {}
+  foreach item $plan {
+    foreach shape [access_shapes $item] {
+      if {[lindex $shape 0] in {Metal2 Metal3 Metal4 Metal5}} {
+        lappend shapes $shape
+      }
+    }
+  }
+  set count [llength $shapes]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $shapes $i] layer box
+    lassign $box x0 y0 x1 y1
+    set space [[[ord::get_db_tech] findLayer $layer] getSpacing]
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $shapes $j] other_layer other
+      if {$other_layer ne $layer} continue
+      lassign $other c0 d0 c1 d1
+      set distance [expr {hypot(max(0, $c0 - $x1, $x0 - $c1), max(0, $d0 - $y1, $y0 - $d1))}]
+      if {$distance == 0 || $distance >= $space} continue
+
+      set gap [access_gap $box $other]
+      set filled 0
+      foreach shape $shapes {
+        lassign $shape fill_layer fill
+        if {$fill_layer eq $layer && [access_inside $fill {*}[lrange $gap 0 1]]
+            && [access_inside $fill {*}[lrange $gap 2 3]]} {
+          set filled 1
+          break
+        }
+      }
+      if {!$filled} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Items from the via on pin point A to B, which is either a point on the
+# net's Metal4 metal (landing) or a second pin's via (pin). The first path
+# whose pieces fit is taken: Metal5 along A's row and Metal4 down B's
+# column, Metal4 up A's column and Metal5 along B's row, or a short Metal4
+# step across.
+proc access_plan {self a b type} {
+  lassign $a xa ya
+  lassign $b xb yb
+  set metal4 $::access_layer(Metal4)
+  set metal5 $::access_layer(Metal5)
+  set rule4 $::access_rule(Metal4)
+  set rule5 $::access_rule(Metal5)
+  set end4 [expr {[$rule4 getWidth] / 2}]
+  set end5 [expr {[$rule5 getWidth] / 2}]
+  set stacks [list $a]
+  if {$type eq "pin"} {
+    lappend stacks $b
+  }
+
+  set shapes {}
+  if {$xa == $xb} {
+    lappend shapes [list [list seg $metal4 $rule4 $xa $ya $end4 $xb $yb $end4]]
+  } else {
+    set row [list [list via $::access_via(Via4) $xa $ya] [list seg $metal5 $rule5 $xa $ya $end5 $xb $ya $end5] \
+        [list via $::access_via(Via4) $xb $ya]]
+    if {$ya != $yb} {
+      lappend row [list seg $metal4 $rule4 $xb $ya $end4 $xb $yb $end4]
+    }
+    lappend shapes $row
+    if {$ya != $yb} {
+      lappend shapes [list [list seg $metal4 $rule4 $xa $ya $end4 $xa $yb $end4] [list via $::access_via(Via4) $xa $yb] \
+          [list seg $metal5 $rule5 $xa $yb $end5 $xb $yb $end5] [list via $::access_via(Via4) $xb $yb]]
+    }
+
+    # A short Metal4 step across, where B's column lies within three tracks
+    if {abs($xb - $xa) <= 3 * [$metal4 getPitch]} {
+      set step [list [list seg $metal4 $rule4 $xa $ya $end4 $xb $ya $end4]]
+      if {$ya != $yb} {
+        lappend step [list seg $metal4 $rule4 $xb $ya $end4 $xb $yb $end4]
+      }
+      lappend shapes $step
+    }
+  }
+
+  foreach path $shapes {
+    set ::access_victims [dict create]
+    set ::access_near {}
+    set plan $path
+    foreach stack $stacks {
+      lappend plan [list via $::access_via(Via2) {*}$stack] [list via $::access_via(Via3) {*}$stack]
+    }
+    set fits 1
+    foreach item $plan {
+      if {![access_fits $self $item]} {
+        set fits 0
+        break
+      }
+    }
+    if {!$fits} continue
+
+    # Minimum-area patches at each stack, on Metal4 only where no Metal4
+    # wire of the plan starts there
+    foreach stack $stacks {
+      lassign $stack x y
+      set layers [list Metal2 Metal3]
+      set on_metal4 0
+      foreach item $path {
+        if {[lindex $item 0] eq "seg" && [lindex $item 1] eq $metal4 && [access_on_seg $item $x $y]} {
+          set on_metal4 1
+        }
+      }
+      if {!$on_metal4} {
+        lappend layers Metal4
+      }
+      foreach name $layers {
+        set placed 0
+        foreach patch [access_patch_choices [[ord::get_db_tech] findLayer $name] $x $y] {
+          set near $::access_near
+          set ::access_near {}
+          set fits_here [expr {[access_fits $self $patch] && [access_near_filled [concat $plan [list $patch]]]}]
+          set ::access_near $near
+          if {$fits_here} {
+            lappend plan $patch
+            set placed 1
+            break
+          }
+        }
+        if {!$placed} {
+          set fits 0
+        }
+      }
+    }
+    if {$fits && [access_near_filled $plan] && [access_apart $plan]} {
+      unset ::access_near
+      return $plan
+    }
+  }
+  unset -nocomplain ::access_near
+  return {}
+}
+
+# ----------------------------------------------------------------------------
+# One net
+# ----------------------------------------------------------------------------
+# Metal2 and Metal3 wire of a trunk net, with the vias below Metal4 that
+# join it, falls into groups. A group is replaced when all of its pins get
+# a straight path and the net stays connected without it.
+proc access_groups {items} {
+  set nodes {}
+  set index 0
+  foreach item $items {
+    set kind [lindex $item 0]
+    if {($kind eq "seg" && [[lindex $item 1] getName] in {Metal2 Metal3})
+        || ($kind eq "via" && [[[lindex $item 1] getBottomLayer] getName] in {Metal1 Metal2 Metal3})} {
+      lappend nodes $index
+    }
+    incr index
+  }
+  set parent [dict create]
+  foreach node $nodes {
+    dict set parent $node $node
+  }
+  foreach i $nodes {
+    set a [lindex $items $i]
+    foreach j $nodes {
+      if {$j <= $i} continue
+      set b [lindex $items $j]
+      set joined 0
+      if {[lindex $a 0] eq "seg" && [lindex $b 0] eq "seg"} {
+        if {[lindex $a 1] eq [lindex $b 1]} {
+          set joined [expr {[access_on_seg $a [lindex $b 3] [lindex $b 4]] || [access_on_seg $a [lindex $b 6] [lindex $b 7]]
+                            || [access_on_seg $b [lindex $a 3] [lindex $a 4]] || [access_on_seg $b [lindex $a 6] [lindex $a 7]]}]
+        }
+      } elseif {[lindex $a 0] eq "via" && [lindex $b 0] eq "via"} {
+        set joined [expr {[lindex $a 2] == [lindex $b 2] && [lindex $a 3] == [lindex $b 3]}]
+      } else {
+        if {[lindex $a 0] eq "via"} {
+          lassign [list $a $b] via segment
+        } else {
+          lassign [list $b $a] via segment
+        }
+        set cut [lindex $via 1]
+        if {[lindex $segment 1] in [list [$cut getBottomLayer] [$cut getTopLayer]]} {
+          set joined [access_on_seg $segment [lindex $via 2] [lindex $via 3]]
+        }
+      }
+      if {$joined} {
+        access_join parent $i $j
+      }
+    }
+  }
+  set groups [dict create]
+  foreach node $nodes {
+    dict lappend groups [access_root parent $node] $node
+  }
+  return [dict values $groups]
+}
+
+# Router patches stay only where a via with metal on their layer remains.
+# A patch left on a wire where its via went counts against the trunk rule.
+proc access_prune {items} {
+  set metal [dict create]
+  foreach item $items {
+    if {[lindex $item 0] eq "via"} {
+      lassign $item kind via x y
+      dict set metal "[[$via getBottomLayer] getName] $x $y" 1
+      dict set metal "[[$via getTopLayer] getName] $x $y" 1
+    }
+  }
+  set kept {}
+  foreach item $items {
+    if {[lindex $item 0] eq "rect"} {
+      lassign $item kind layer x y
+      if {![dict exists $metal "[$layer getName] $x $y"]} continue
+    }
+    lappend kept $item
+  }
+  return $kept
+}
+
+proc access_repair_net {net} {
+  set self [$net getName]
+  set items [access_items [$net getWire]]
+  set pins [access_pins $net]
+  if {![access_connected $items $pins]} {
+    dict incr ::access_left "nets left whole, read as open"
+    return {0 0}
+  }
+
+  set straightened 0
+  set left 0
+  set removed {}
+  set added {}
+  foreach members [access_groups $items] {
+    set length 0
+    set stacks {}
+    set landings {}
+    foreach member $members {
+      set item [lindex $items $member]
+      if {[lindex $item 0] eq "seg"} {
+        lassign $item kind layer rule x0 y0 extension0 x1 y1
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        continue
+      }
+      lassign $item kind via x y
+      set bottom [[$via getBottomLayer] getName]
+      if {$bottom eq "Metal1"} {
+        foreach pin $pins {
+          if {[lindex $pin 1] eq "Metal1" && [access_inside [lindex $pin 2] $x $y]} {
+            lappend stacks [list $x $y]
+            break
+          }
+        }
+      } elseif {$bottom eq "Metal3"} {
+        lappend landings [list $x $y]
+      }
+    }
+
+    # Landing pads inside a via's own metal are left alone
+    if {$length <= 300} continue
+    set stacks [lsort -unique $stacks]
+    set landings [lsort -unique $landings]
+    if {![llength $stacks] || (![llength $landings] && [llength $stacks] < 2)} {
+      incr left
+      dict incr ::access_left [expr {[llength $stacks] ? "one pin, no landing" : "no pin via"}]
+      continue
+    }
+
+    # Each pin to the nearest landing, or every pin to the first pin
+    set ::access_ignore [dict create]
+    set points [dict create]
+    foreach member $members {
+      set item [lindex $items $member]
+      if {[lindex $item 0] eq "via"} {
+        if {[[[lindex $item 1] getBottomLayer] getName] eq "Metal1"} continue
+        dict set points "[lindex $item 2] [lindex $item 3]" 1
+      }
+      foreach shape [access_shapes $item] {
+        dict set ::access_ignore [join $shape] 1
+      }
+    }
+    foreach item $items {
+      if {[lindex $item 0] eq "rect" && [dict exists $points "[lindex $item 2] [lindex $item 3]"]} {
+        dict set ::access_ignore [join [lindex [access_shapes $item] 0]] 1
+      }
+    }
+    set plan {}
+    set victims [dict create]
+    set planned 1
+    foreach stack $stacks {
+      lassign $stack xa ya
+      if {[llength $landings]} {
+        set ranked {}
+        foreach landing $landings {
+          lassign $landing xb yb
+          lappend ranked [list [expr {abs($xb - $xa) + abs($yb - $ya)}] $landing]
+        }
+        set path {}
+        foreach candidate [lsort -integer -index 0 $ranked] {
+          set path [access_plan $self $stack [lindex $candidate 1] landing]
+          if {[llength $path]} break
+        }
+      } elseif {$stack eq [lindex $stacks 0]} {
+        continue
+      } else {
+        set path [access_plan $self $stack [lindex $stacks 0] pin]
+      }
+      if {![llength $path]} {
+        set planned 0
+        break
+      }
+      lappend plan {*}$path
+      set victims [dict merge $victims $::access_victims]
+      foreach item $path {
+        foreach shape [access_shapes $item] {
+          access_add $self {*}$shape fixed
+        }
+      }
+    }
+    if {!$planned} {
+      incr left
+      dict incr ::access_left "no straight path fits"
+      continue
+    }
+
+    # The group goes, except the vias on the pins
+    set going $removed
+    foreach member $members {
+      set item [lindex $items $member]
+      if {[lindex $item 0] ne "via" || [[[lindex $item 1] getBottomLayer] getName] ne "Metal1"} {
+        lappend going $member
+      }
+    }
+    set trial [concat $added $plan]
+    set index 0
+    foreach item $items {
+      if {$index ni $going} {
+        lappend trial $item
+      }
+      incr index
+    }
+    set trial [access_prune $trial]
+    if {![access_connected $trial $pins]} {
+      incr left
+      dict incr ::access_left "open without the jog"
+      continue
+    }
+    set removed $going
+    lappend added {*}$plan
+    set result $trial
+    incr straightened [llength $stacks]
+    foreach victim [dict keys $victims] {
+      dict set ::access_cleared $victim 1
+    }
+  }
+  if {[llength $added]} {
+    access_write $net $result ROUTED
+  }
+  return [list $straightened $left]
+}
+
+# ----------------------------------------------------------------------------
+# Repair and release
+# ----------------------------------------------------------------------------
+proc access_trunk_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Returns the number of pins given straight access
+proc trunk_access_repair {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set rule [$block findNonDefaultRule clock_trunk]
+  if {$rule eq "NULL"} {
+    return 0
+  }
+  foreach name {Metal4 Metal5} {
+    set ::access_layer($name) [$tech findLayer $name]
+    set ::access_rule($name) [$rule getLayerRule $::access_layer($name)]
+  }
+  set ::access_via(Via2) [$tech findVia Via2_YX]
+  set ::access_via(Via3) [$tech findVia Via3_XY]
+  set ::access_via(Via4) [$tech findVia Via4_YX]
+  set ::access_via_space 220
+  set ::access_cut_space  220
+  set ::access_cleared [dict create]
+  set ::access_ignore [dict create]
+
+  # A second pass, on a fresh index, takes the pins that the first pass
+  # found blocked by other trunk nets' jogs, which have gone since.
+  set straightened 0
+  set repaired [dict create]
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set ::access_left [dict create]
+    access_index $block
+    set left 0
+    set done_in_pass 0
+    foreach net [access_trunk_nets $block] {
+      lassign [access_repair_net $net] done missed
+      incr done_in_pass $done
+      incr left $missed
+      if {$done} {
+        dict set repaired [$net getName] 1
+      }
+    }
+    incr straightened $done_in_pass
+    puts "trunk access: pass $pass straightened $done_in_pass pins"
+    if {!$done_in_pass || !$left} break
+  }
+  set nets [dict size $repaired]
+
+  set cleared 0
+  foreach name [dict keys $::access_cleared] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  foreach net [access_trunk_nets $block] {
+    access_write $net [access_items [$net getWire]] FIXED
+  }
+  puts "trunk access: $straightened pins straightened on $nets nets, $left groups left, $cleared nets cleared"
+  dict for {reason count} $::access_left {
+    puts "trunk access: $count groups left: $reason"
+  }
+  return $straightened
+}
+
+proc trunk_access_release {} {
+  foreach net [access_trunk_nets [ord::get_db_block]] {
+    access_write $net [access_items [$net getWire]] ROUTED
+  }
+}
+
+# The detailed router reads stored wires at the layer's default width,
+# whatever their rule, so it would route next to a trunk wire at the
+# default spacing of a minimum-width wire. While the cleared nets are
+# routed again, every trunk wire on Metal4 and Metal5 is covered by an
+# obstruction of its true shape, grown by the trunk spacing less the
+# layer's own, which the router keeps its default spacing from.
+proc trunk_access_fence {} {
+  set block [ord::get_db_block]
+  set ::access_fences {}
+  foreach net [access_trunk_nets $block] {
+    foreach item [access_items [$net getWire]] {
+      lassign $item kind layer rule
+      if {$kind ne "seg" || $rule eq "NULL" || [$layer getName] ni {Metal4 Metal5}} continue
+      set margin [expr {[$rule getSpacing] - [$layer getSpacing]}]
+      foreach shape [access_shapes $item] {
+        lassign [lindex $shape 1] x0 y0 x1 y1
+        lappend ::access_fences [odb::dbObstruction_create $block $layer \
+            [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+      }
+    }
+  }
+  puts "[llength $::access_fences] trunk wires fenced for the re-route"
+}
+
+proc trunk_access_unfence {} {
+  foreach obstruction $::access_fences {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set ::access_fences {}
+}
