@@ -418,9 +418,10 @@ given in the following table.
 =================== ==========================================================================
 item                figure and cause
 =================== ==========================================================================
-clock trunk rule    3.25 mm of 44.7 mm of trunk wire in the partition and 4.99 mm of 68.0 mm at
-                    the top on Metal2 and Metal3 at buffer pins and where the ECO routes clock
-                    nets again, none at minimum width (run 14)
+clock trunk rule    1.30 mm of 44.1 mm of trunk wire in the partition (run 15) and 4.85 mm of
+                    67.4 mm at the top (run 15b) on Metal2 and Metal3 at buffer pins and where
+                    the ECO routes clock nets again, none at minimum width; the partition's
+                    flow straightens trunk pins after each detailed route, the top's does not
 status budget       the SDC gives ``status_*`` 3.5 ns of output delay, the specification's
                     section 13.2 3.57 ns
 strap drop          the drop along the TopMetal2 straps from their ends is not analysed

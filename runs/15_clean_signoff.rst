@@ -102,10 +102,8 @@ join was not traced. The pass in the partition wrote
 the same kinds of stack and its extraction is complete. The antenna
 violations come from signal nets that the top's pass routed again after
 the ECO's antenna repair, since the pass only checks antennas. The hold
-miss at ``fft_tready`` and the clock slew are on nets that the pass
-rerouted or changed after the ECO's last timing repair; the second ECO
-round's own final summary, before the pass, gave hold -0.005 ns with the
-fast corner's derates.
+miss at ``fft_tready`` and the clock slew came back in run 15b without the
+top's pass (below), so they do not come from it.
 
 Own checks of run 15: clock_tree, utilization, tm2_spacing, derates,
 liberty_check, scan shift, xcheck and every bad input pass. flat_timing
@@ -126,15 +124,50 @@ top, final                  4.99 of 68.0     2.21 of 67.4     ECO 1.42, pin acce
 No trunk pair was closer than 0.42 um in any database, and every pass's
 detailed route ended with 0 violations.
 
-Decision
-========
+Decision and run 15b
+====================
 
 The pass stays in the partition's flow, where sign-off passed with it. At
-the top it broke four checks that run 14 passed, for a cause not yet found,
-so commit ``8f70252`` takes it out of the top's route stage and both ECO
-rounds. The top's trunk figures therefore return to about those of run 14
-until the open stacks are understood and the pass repairs antennas and
-timing after its reroute.
+the top it split six nets for the extraction and left three antenna
+violations, for a cause not yet found, so commit ``8f70252`` takes it out of
+the top's route stage and both ECO rounds. Run 15b rebuilt the top from its
+detailed route on run 15's build folder at that commit (the partition's
+stages were up to date and were not run again), 1 h 40 min with sign-off::
+
+  FAIL  record       16 of 17 items passed, 0 s
+          fail excepted_endpoints: 5083, recorded as 5067 (within 0.02)
+  SIGNOFF FAIL enping_scp (not signed off): 28 passed; failed: slack, clocks, record; not applicable: frozen, rebuilt, faults
+
+The parasitics and antenna checks pass again. Two misses remain, both
+already in run 15 and both small:
+
+================= =========== =========== ====================================================
+check             run 15      run 15b     item
+================= =========== =========== ====================================================
+hold, fast corner -0.017 ns   -0.007 ns   ``fft_ch3_tready`` to ``u_channel3/fft_tready``
+clock slew, typ.  158.5 ps    155.7 ps    ``channel_delay_data[53]$_DFF_PN0_/CLK`` (150 ps)
+================= =========== =========== ====================================================
+
+The ``fft_tready`` input of a partition carries the port's hold and, at
+4.64 ns of input delay, 0.18 ns of setup slack on the same path, and run 14
+passed it by only 0.009 ns. The partition rebuilt with the pass asks a
+slightly longer hold at that pin, and the top's second ECO round saw the
+miss (-0.009 ns on its own extraction with the fast corner's derates) but
+did not repair it. The slew is on a top register's leaf net; the top's
+clock stage ran again in run 15 on the new partition views and built a
+different tree. Neither was traced further in this session. Top setup is
++0.164 ns, the flat skew the clock_tree check reports below, and the static
+IR drop 0.112% (1.35 mV).
+
+The trunk figures of run 15b's top are those of a flow without the pass:
+
+=========================== ================ =====================
+database                    run 15b mm       classes, mm
+=========================== ================ =====================
+top, route stage            4.64 of 67.8     pin access 4.23, delay chain 0.29, detour 0.12
+top, first ECO round        5.50 of 67.4     ECO 2.97, pin access 2.21, delay chain 0.32
+top, final                  4.85 of 67.4     ECO 2.58, pin access 1.96, delay chain 0.32
+=========================== ================ =====================
 
 A grid search for the pass (trial, not in the flow)
 ===================================================

@@ -70,6 +70,10 @@ run level                      stage reached  WNS ns  TNS ns  hold ns overflow  
 14  enping_scp                 routed         +0.144  0.00    -0.036  --         0     --
 14  enping_scp                 ECO, round 1   +0.148  0.00    +0.020  --         0     --
 14  enping_scp                 ECO, round 2   +0.136  0.00    +0.009  --         0     550,805
+15  scp_channel, trunk pass    ECO            -0.036  -0.04   +0.003  --         0     497,117
+15b enping_scp, no top pass    routed         +0.320  0.00    --      --         0     --
+15b enping_scp                 ECO, round 1   +0.066  0.00    +0.014  --         0     --
+15b enping_scp                 ECO, round 2   +0.118  0.00    -0.009  --         0     549,380
 === ========================== ============== ======= ======= ======= ========== ===== =============
 
 Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
@@ -78,7 +82,10 @@ Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
 ``07_top_scan_route.rst``, ``08_eco_signoff.rst``,
 ``09_make_signoff.rst``, ``10_top_route.rst``, ``11_top_gap_placement.rst``,
 ``12_closure.rst``, ``12_trunk_rule.rst``, ``13_clean_signoff.rst``,
-``13_worst_paths.rst``, ``14_clean_signoff.rst`` and ``14_worst_paths.rst``. Row 13t is a clock-stage trial on run 12b's
+``13_worst_paths.rst``, ``14_clean_signoff.rst``, ``14_worst_paths.rst`` and
+``15_clean_signoff.rst``. Run 15's top rows are left out, because its trunk
+pass was taken out of the top's flow after it; run 15b rebuilt the top from
+its route stage on run 15's build folder. Row 13t is a clock-stage trial on run 12b's
 placement with the gates moved and two delay buffers trimmed. In run 09 the partition's first row is a start
 that was stopped (synthesis without clock gates on the ``fft_tready``
 enables), and the top's global route stopped with seven overflowed cells. The pictures

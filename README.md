@@ -12,18 +12,20 @@ the hardened partition `scp_channel`. There are ten 256x32 two-port SRAMs.
 
 ![Routed top](runs/enping_scp_routed.png)
 
-The design is **not signed off**: both levels give `SIGNOFF PASS`, but one
-of the project's own checks, the clock trunk rule, fails. Run 14, `make
-signoff` from a clean checkout with an empty build folder (commit
-`27723ec`), gave `SIGNOFF PASS scp_channel` (30 checks, setup +0.103 ns,
-hold +0.023 ns) and a top whose 30 checks passed (setup +0.174 ns, hold
-+0.009 ns) with only the record row failing against run 13's figures;
-`signoff run signoff/enping_scp.toml --record` on the same build then gave
-`SIGNOFF PASS enping_scp` and wrote run 14's figures. Flat timing over both
-levels passes in every mode and corner, and the flat `clk_core` skew is
-0.507 ns at the slow corner. Open, a row of `signoff/pending`: the clock
-trunk rule (pin access on Metal2 and Metal3, and clock wire that the ECO
-lays again). See the run 14 record.
+The design is **not signed off**. Run 15, `make signoff` from a clean
+checkout with an empty build folder (commit `dc261ac`), put a pass that
+straightens clock trunk pins after each detailed route into both levels'
+flows. It gave `SIGNOFF PASS scp_channel` (30 checks, setup +0.038 ns,
+hold +0.010 ns) with the partition's trunk off the rule down from 3.25 to
+1.30 mm, but the top failed: the pass left six trunk nets that the
+sign-off extraction splits, and three antenna violations. Commit `8f70252`
+takes the pass out of the top's flow, and run 15b rebuilt the top from its
+route stage on the same build: `SIGNOFF FAIL enping_scp` on three checks,
+hold -0.007 ns at `fft_ch3_tready` into `u_channel3`, one clock pin at
+155.7 ps against 150 ps at the typical corner, and the record row against
+run 14's figures. Run 14 (commit `27723ec`) remains the last build whose
+top passed every other check. Open, in `signoff/pending`: the clock trunk
+rule. See the run 15 record.
 
 The RTL is frozen at commit `da7c484` (the segment-buffer fix). Later RTL
 changes need a reason from a report, a review or a failing test. The outlines
@@ -36,8 +38,8 @@ measured figure and the run that gave it. Run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, partition | 7.14 ns | sign-off setup +0.103 ns, hold +0.023 ns (`SIGNOFF PASS scp_channel`, kit Liberty 0.1.4) | run 14 |
-| clk_core period, top | 7.14 ns | sign-off setup +0.174 ns, hold +0.009 ns (`SIGNOFF PASS enping_scp` on run 14's build with `--record`) | run 14 |
+| clk_core period, partition | 7.14 ns | sign-off setup +0.038 ns, hold +0.010 ns (`SIGNOFF PASS scp_channel`, kit Liberty 0.1.4) | run 15 |
+| clk_core period, top | 7.14 ns | sign-off setup +0.164 ns, hold -0.007 ns at one endpoint (not met); run 14: setup +0.174 ns, hold +0.009 ns | run 15b |
 | Sustained throughput per channel | 140 MS/s | 140.06 MS/s | bench `+test=workload`, run 14 |
 | Partition utilization | 53% | 52.7% routed | run 14 |
 | Channels between partitions | at most 30 um | 20 um | run 14 |
@@ -49,15 +51,15 @@ measured figure and the run that gave it. Run records are in `runs/`.
 | Top's timing model against flat timing | 0.05 ns | within 0.022 ns at the slow corner and 0.016 ns at the fast one, the model written on the flat design of both levels | run 14 |
 | Four-state reset simulation | no unknown control output | passes on the routed netlists | run 11 |
 | Clock-tree pin slew | 0.4 ns | 0.355 ns flat at the slow corner | run 14 |
-| Clock trunk rule | all trunk length | 3.25 mm of 44.7 mm (partition) and 4.99 mm of 68.0 mm (top) off Metal4 and Metal5 in the final databases (not met), none at minimum width | run 14 |
-| Static IR drop, partition | 2% of 1.08 V | 0.052% VSS (0.62 mV) and 0.062% VDD (0.74 mV), ideal supplies on its 144 VSS and 141 VDD TopMetal1 pin shapes | run 14 |
-| Static IR drop, top | 1% of 1.08 V | 0.080% VSS (0.96 mV) and 0.095% VDD (1.14 mV), ideal supplies on its 96 VSS and 93 VDD TopMetal2 pin shapes | run 14 |
-| DRC and LVS | clean | both levels clean, the top with the partition as a black box that passed its own | run 14 |
+| Clock trunk rule | all trunk length | 1.30 mm of 44.1 mm (partition, run 15) and 4.85 mm of 67.4 mm (top, run 15b) off Metal4 and Metal5 in the final databases (not met), none at minimum width | runs 15 and 15b |
+| Static IR drop, partition | 2% of 1.08 V | 0.063% (0.76 mV) on the worse rail, ideal supplies on its 144 VSS and 141 VDD TopMetal1 pin shapes; run 14: 0.052% VSS, 0.062% VDD | run 15 |
+| Static IR drop, top | 1% of 1.08 V | 0.112% (1.35 mV) on the worse rail, ideal supplies on its 96 VSS and 93 VDD TopMetal2 pin shapes; run 14: 0.080% VSS, 0.095% VDD | run 15b |
+| DRC and LVS | clean | both levels clean, the top with the partition as a black box that passed its own | runs 15 and 15b |
 | Scan | full scan, chains by clock | 810, 811, 810, 811 in each partition, top 848, 849, 848, 849 (clk_core) and 32 (clk_laser); shift simulation passes on every chain | run 11 |
 | Coverage | 90% of lines and branches | 100% at both levels, six reasoned exclusions | CI |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20, partition 29 of 30 and 19 of 20; every survivor has a reason in doc/verification.rst | run 14 |
-| Partition size | about 17,000 cells | 23,911 synthesized, 30,901 placed after the ECO | run 14 |
-| Top size | about 14,000 cells | 27,491 synthesized, 36,002 placed after the ECO | run 14 |
+| Partition size | about 17,000 cells | 23,911 synthesized, 30,897 placed after the ECO | run 15 |
+| Top size | about 14,000 cells | 27,491 synthesized, 35,956 placed after the ECO | run 15b |
 
 The IR drop figures take the block's own supply pins as ideal sources. The
 drop along the SoC's straps to those pins is the SoC's share (the
@@ -146,18 +148,25 @@ from random and all-ones starts; coverage and mutants; constraints of both
 levels in all three modes; scan at both levels; both levels routed to GDS
 from one clean `make signoff` (run 14) with DRC and LVS clean, timing met at
 sign-off, flat timing met in every mode and corner, and the flat clock skew
-and the top's timing model within their limits. `make handoff` writes the
+and the top's timing model within their limits. Runs 15 and 15b keep DRC and
+LVS clean at both levels and the partition's sign-off. `make handoff` writes the
 hand-off views (doc/integration.rst lists them).
 
-Open, a row of `signoff/pending` (figures of run 14):
+Open in run 15b, the latest build of the current flow:
 
-* The clock trunk rule, by its exact definition: 3.25 mm of 44.7 mm in the
-  partition and 4.99 mm of 68.0 mm at the top off rule, Metal2 and Metal3
-  where the router reaches buffer pins, clock wire that the ECO lays again
-  when it reroutes every clock net, and what is left of the delay-buffer
-  chains. A repair stage for the pin access was tried on a copy of run 13's
-  routed partition (3.0 to 1.2 mm, no spacing or DRC fault) and is not yet
-  in the flow (run 14 record).
+* The top's sign-off: hold -0.007 ns at one endpoint at the fast corner
+  (`fft_ch3_tready` into `u_channel3`), which the second ECO round sees but
+  does not repair, and one top register's clock pin at 155.7 ps against
+  150 ps at the typical corner. Both appeared when the partition was
+  rebuilt with the trunk pass (run 15 record).
+* The clock trunk rule, a row of `signoff/pending` after three attempts:
+  1.30 mm of 44.1 mm in the partition (run 15) and 4.85 mm of 67.4 mm at
+  the top (run 15b) off rule, Metal2 and Metal3 where the router reaches
+  buffer pins, clock wire that the ECO lays again when it reroutes every
+  clock net, and what is left of the delay-buffer chains. The partition's
+  flow straightens trunk pins after each detailed route
+  (`flow/lib/trunk_route.tcl`); at the top that pass left nets that the
+  sign-off extraction splits and is not run.
 
 The partition's sign-off and the flow read the kit's standard-cell Liberty
 (revision 0.1.4) through `build/kit/lib`. The flow repairs on sign-off's
