@@ -644,8 +644,8 @@ database of both levels.
 
 The detailed router has no lowest layer for a single net, so it reaches a
 trunk buffer's Metal1 pin through Metal2 and Metal3 from whichever Metal4
-track its track assignment chose. After detailed routing and after every ECO
-round, a pass in an OpenROAD session of its own replaces each such jog by a
+track its track assignment chose. In the partition, after detailed routing
+and after the ECO, a pass in an OpenROAD session of its own replaces each such jog by a
 via stack on the pin and a double-width Metal4 and Metal5 path to the net's
 trunk wire, and routes the signal nets in the way again. During that route
 every trunk wire is covered by an obstruction of its true shape grown by
@@ -653,6 +653,8 @@ every trunk wire is covered by an obstruction of its true shape grown by
 width and would otherwise keep only the minimum spacing from it. A jog stays
 where no such path fits: beside another trunk net's wire on the next track,
 under a supply strap, or where the jog also joins other pins of the net.
+The top runs without the pass, because at the top it left trunk nets whose
+new stacks the sign-off extraction does not join (run 15).
 
 Each partition's own tree spreads its registers over about 0.55 ns of late
 arrival at the slow corner (run 11), so the flat skew leaves about 0.05 ns

@@ -156,8 +156,14 @@ miss (-0.009 ns on its own extraction with the fast corner's derates) but
 did not repair it. The slew is on a top register's leaf net; the top's
 clock stage ran again in run 15 on the new partition views and built a
 different tree. Neither was traced further in this session. Top setup is
-+0.164 ns, the flat skew the clock_tree check reports below, and the static
-IR drop 0.112% (1.35 mV).
++0.164 ns and the static IR drop 0.112% (1.35 mV).
+
+Own checks of run 15b: flat_timing fails at the fast corner in each mode
+with hold -0.004 ns at one endpoint (setup +0.157 ns); clock_tree passes
+with a flat ``clk_core`` skew of 0.534 ns at the slow corner (0.368 ns
+typical, 0.316 ns fast), an insertion of 4.318 ns and a worst clock-tree
+pin slew of 0.396 ns against 0.4 ns; utilization, tm2_spacing, derates,
+scan shift, xcheck and the bad inputs pass; trunk_rule fails.
 
 The trunk figures of run 15b's top are those of a flow without the pass:
 

@@ -90,7 +90,7 @@ placement with the gates moved and two delay buffers trimmed. In run 09 the part
 that was stopped (synthesis without clock gates on the ``fft_tready``
 enables), and the top's global route stopped with seven overflowed cells. The pictures
 ``scp_channel_placed.png`` and ``enping_scp_placed.png`` are from runs 03 and 11. ``scp_channel_routed.png``
-and ``enping_scp_routed.png`` are from run 14, made by
+is from run 15 and ``enping_scp_routed.png`` from run 15b, made by
 ``flow/lib/image.tcl`` on each level's final database (as ``make
 routed-image-scp_channel routed-image-enping_scp`` runs it) and reduced to
 1,200 pixels and 64 colours with ``convert -resize 1200x -colors 64``. The placement at 2,380 x 560 um in run 07 uses

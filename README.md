@@ -45,12 +45,12 @@ measured figure and the run that gave it. Run records are in `runs/`.
 | Channels between partitions | at most 30 um | 20 um | run 14 |
 | Band between the partition SRAMs | no overflow | 44.8% dense, no overflow | run 06 |
 | Correction latency | 48 cycles | at most 46, checked by an RTL assertion in every bench run | bench |
-| Clock skew over all clk_core registers, flat | 0.6 ns | 0.507 ns at the slow corner, 0.320 typical, 0.239 fast | run 14 |
-| Insertion at the top | 5.1 ns | 4.225 ns flat at the slow corner | run 14 |
-| Flat timing over both levels | no negative slack | setup +0.171 ns, hold +0.009 ns, in all three modes and corners | run 14 |
+| Clock skew over all clk_core registers, flat | 0.6 ns | 0.534 ns at the slow corner, 0.368 typical, 0.316 fast | run 15b |
+| Insertion at the top | 5.1 ns | 4.318 ns flat at the slow corner | run 15b |
+| Flat timing over both levels | no negative slack | setup +0.157 ns; hold -0.004 ns at one endpoint at the fast corner in each mode (not met); run 14: +0.171 ns and +0.009 ns | run 15b |
 | Top's timing model against flat timing | 0.05 ns | within 0.022 ns at the slow corner and 0.016 ns at the fast one, the model written on the flat design of both levels | run 14 |
 | Four-state reset simulation | no unknown control output | passes on the routed netlists | run 11 |
-| Clock-tree pin slew | 0.4 ns | 0.355 ns flat at the slow corner | run 14 |
+| Clock-tree pin slew | 0.4 ns | 0.396 ns flat at the slow corner | run 15b |
 | Clock trunk rule | all trunk length | 1.30 mm of 44.1 mm (partition, run 15) and 4.85 mm of 67.4 mm (top, run 15b) off Metal4 and Metal5 in the final databases (not met), none at minimum width | runs 15 and 15b |
 | Static IR drop, partition | 2% of 1.08 V | 0.063% (0.76 mV) on the worse rail, ideal supplies on its 144 VSS and 141 VDD TopMetal1 pin shapes; run 14: 0.052% VSS, 0.062% VDD | run 15 |
 | Static IR drop, top | 1% of 1.08 V | 0.112% (1.35 mV) on the worse rail, ideal supplies on its 96 VSS and 93 VDD TopMetal2 pin shapes; run 14: 0.080% VSS, 0.095% VDD | run 15b |
