@@ -132,7 +132,7 @@ the top it split six nets for the extraction and left three antenna
 violations, for a cause not yet found, so commit ``8f70252`` takes it out of
 the top's route stage and both ECO rounds. Run 15b rebuilt the top from its
 detailed route on run 15's build folder at that commit (the partition's
-stages were up to date and were not run again), 1 h 40 min with sign-off::
+stages were up to date and were not run again), 1 h 35 min with sign-off::
 
   FAIL  record       16 of 17 items passed, 0 s
           fail excepted_endpoints: 5083, recorded as 5067 (within 0.02)
@@ -162,7 +162,7 @@ Own checks of run 15b: flat_timing fails at the fast corner in each mode
 with hold -0.004 ns at one endpoint (setup +0.157 ns); clock_tree passes
 with a flat ``clk_core`` skew of 0.534 ns at the slow corner (0.368 ns
 typical, 0.316 ns fast), an insertion of 4.318 ns and a worst clock-tree
-pin slew of 0.396 ns against 0.4 ns; utilization, tm2_spacing, derates,
+pin slew of 0.396 ns against 0.4 ns; liberty_check, utilization, tm2_spacing, derates,
 scan shift, xcheck and the bad inputs pass; trunk_rule fails.
 
 The trunk figures of run 15b's top are those of a flow without the pass:
