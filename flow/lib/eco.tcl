@@ -308,6 +308,61 @@ foreach net [[flow_block] getNets] {
 }
 puts "eco: $split clock buffers split for fanout"
 
+# A register that the tree builder hung on a branch net, among the inputs
+# of leaf buffers, sits at the end of a long trunk wire. Such a slew is
+# mostly wire, and wire slew falls less from the slow corner to the typical
+# one than a buffer's: in run 15b channel_delay_data[53] read 0.186 ns at
+# the slow corner and 155.7 ps at the typical one (ratio 0.84, against
+# about 0.75 to 0.80 on leaf nets), over sign-off's 150 ps. Such a pin is
+# held to 0.150 / 0.84 = 0.18 ns at the slow corner, less 0.03 ns because
+# the flow scales the extracted capacitance to sign-off's corner but not
+# the resistance: 0.15 ns. Above it the register
+# moves to the net of the nearest leaf buffer on its branch, as its
+# neighbours are clocked, instead of the whole branch being sized or split.
+proc eco_branch_registers {target} {
+  set moved 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![sta::is_clock $pin]} continue
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $target} continue
+    if {[catch {set iterm [sta::sta_to_db_pin $pin]}] || $iterm in {NULL {}}} continue
+    if {![regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set buffer [$load getInst]
+      if {![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} continue
+      set output [[$buffer findITerm X] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+      set registers 0
+      foreach sink [$output getITerms] {
+        if {[$sink isInputSignal] && [regexp {^sg13g2_s?df} [[[$sink getInst] getMaster] getName]]} {
+          incr registers
+        }
+      }
+      if {$registers == 0} continue
+      lassign [$load getAvgXY] found bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $output
+      }
+    }
+    if {$best eq ""} continue
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "eco: %s at %.3f ns on branch net %s, moved to leaf net %s" [get_full_name $pin] $slew \
+        [$net getName] [$best getName]]
+    incr moved
+  }
+  return $moved
+}
+puts "eco: [eco_branch_registers 0.15] registers moved from branch nets to leaf nets"
+
 # Where the loads' slew at the slow corner comes within 10% of the 0.4 ns
 # clock limit, the driver is taken one size up, or split once it is the
 # largest buffer. Flip-flop clock pins get a lower target, 0.22 ns, because
@@ -589,6 +644,68 @@ proc eco_hold_at_loads {margin max_cells} {
   return $added
 }
 puts "eco: [eco_hold_at_loads 0.4 20] delay cells ahead of single register inputs"
+
+# ----------------------------------------------------------------------------
+# Hold at partition inputs
+# ----------------------------------------------------------------------------
+# At the top, a partition input driven from a port has only the port's net
+# to hold repair, and the second round's clock window delays the
+# partition's clock pin. In run 15b that round saw fft_ch3_tready into
+# u_channel3 at -0.034 ns, put hold buffers in, then read setup on the new
+# nets with no wire (EST-0027) and sized one of them up to sg13g2_buf_8 for
+# a setup miss that the extraction did not show (setup +0.164 ns); hold
+# repair then stopped at -0.001 ns (RSZ-0064), which sign-off read as
+# -0.007 ns, because the clock window's pad buffer at the partition's clock
+# pin had no wire in the session either. An input of a partition (not an
+# SRAM) whose hold slack at the fast corner is under margin ns gets one
+# sg13g2_buf_1 at the pin (about 0.045 ns at the fast corner and 0.1 ns at
+# the slow one), while its setup slack is at least setup_floor ns. The
+# margin is the hold repair's, which covers the 0.008 ns between this
+# session's reading and the extraction's.
+proc eco_hold_at_block_inputs {margin setup_floor max_cells} {
+  set added 0
+  set tried {}
+  while {$added < $max_cells} {
+    kit_derate fast
+    set ends [find_timing_paths -path_delay min -group_path_count 50 -slack_max $margin]
+    set pins {}
+    foreach path_end $ends {
+      set pin [get_property $path_end endpoint]
+      set name [get_full_name $pin]
+      if {[dict exists $tried $name]} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] || [$master getName] eq $::sram_master} continue
+      if {![$iterm isInputSignal]} continue
+      lappend pins [list $pin $name [get_property $path_end slack]]
+    }
+    kit_derate $::flow_roles
+    set inserted 0
+    foreach entry $pins {
+      lassign $entry pin name hold
+      dict set tried $name 1
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup < $setup_floor} {
+        puts [format "eco: %s hold %.3f ns left, setup slack %s ns" $name $hold $setup]
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin \
+        -location [list [flow_um $x] [flow_um $y]] \
+        -buffer_name holdpin_$added -net_name holdpin_net_$added
+      puts [format "eco: buffer holdpin_%d ahead of %s, hold %.3f ns, setup slack %.3f ns" \
+          $added $name $hold $setup]
+      incr added
+      incr inserted
+      break
+    }
+    if {$inserted == 0} break
+  }
+  kit_derate $::flow_roles
+  return $added
+}
+puts "eco: [eco_hold_at_block_inputs 0.03 0.12 8] buffers ahead of partition inputs"
 
 # Nets that the repairs created have no extracted parasitics and were timed
 # with a wire load model (EST-0027), so the buffers that drive them were
