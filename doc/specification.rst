@@ -522,6 +522,19 @@ that is 0.071 to 0.074 ns of hold at the fast corner and 0.166 to 0.190 ns of
 setup at the slow corner (run 12b). Without it the top passed
 ``fft_ch3_tready`` at +0.039 ns where flat timing gave -0.014 ns (run 11).
 
+At the top a partition input driven from a port has only the port's net for
+hold repair, and the top's second ECO round delays the partition's clock pin
+to its clock window. In run 15b that round put hold buffers on
+``fft_ch3_tready``, then read setup on the new nets without wire and sized
+one of them up to ``sg13g2_buf_8``; sign-off found -0.007 ns of hold at
+``u_channel3``. After its hold repair each ECO round therefore gives a
+partition input (not an SRAM) that is under 0.03 ns of hold at the fast
+corner, with at least 0.12 ns of setup slack, one buffer at the pin: the
+strongest of ``sg13g2_buf_4``, ``sg13g2_buf_2`` and ``sg13g2_buf_1`` that
+brings the pin to 0.03 ns while its setup slack stays above zero. An
+``sg13g2_buf_1`` alone there gave 0.074 ns of hold at the fast corner and
+cost 0.189 ns of setup at the slow one (run 16a).
+
 9 Floorplan
 ===========
 
@@ -711,6 +724,19 @@ sign-off's and the routing of the new buffers. In run 14 the flat skew was
 0.507 ns at the slow corner (0.320 ns typical, 0.239 ns fast) with an
 insertion of 4.225 ns, each partition spanning 0.477 ns and the top's
 registers 0.411 ns.
+
+Sign-off holds every flip-flop clock pin to 150 ps at the typical corner as
+well as to 0.4 ns at the slow one. The ECO sizes or splits a leaf driver
+whose flip-flop pins pass 0.22 ns at the slow corner, which covers leaf nets,
+whose typical slew is 0.75 to 0.80 of the slow one (run 15: 142.5 ps at
+most in the partition). The tree builder also hangs a register now and then
+on a branch net among the inputs of leaf buffers, at the end of a long trunk
+wire. Such a slew is mostly wire and keeps 0.84 of its slow value at the
+typical corner: ``channel_delay_data[53]`` read 0.186 ns and 155.7 ps (run
+15b). Its pin is held to 0.150 / 0.84 = 0.18 ns less 0.03 ns, because the
+flow scales the extracted capacitance to sign-off's corner but not the
+resistance, so 0.15 ns; above it the ECO moves the register to the net of
+the nearest leaf buffer on its branch, where its neighbours are clocked.
 
 11 Power
 ========

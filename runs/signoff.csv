@@ -3,7 +3,7 @@ enping_scp,bench_channel_msps,140.056
 enping_scp,cell_area_um2,551442
 enping_scp,core_area_um2,7.61987e+06
 enping_scp,die_area_um2,7.79454e+06
-enping_scp,excepted_endpoints,5067
+enping_scp,excepted_endpoints,5083
 enping_scp,exceptions,11
 enping_scp,hold_slack_ns,0.009123
 enping_scp,max_delays_ns,47.14

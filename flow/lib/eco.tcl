@@ -658,10 +658,13 @@ puts "eco: [eco_hold_at_loads 0.4 20] delay cells ahead of single register input
 # -0.007 ns, because the clock window's pad buffer at the partition's clock
 # pin had no wire in the session either. An input of a partition (not an
 # SRAM) whose hold slack at the fast corner is under margin ns gets one
-# sg13g2_buf_1 at the pin (about 0.045 ns at the fast corner and 0.1 ns at
-# the slow one), while its setup slack is at least setup_floor ns. The
-# margin is the hold repair's, which covers the 0.008 ns between this
-# session's reading and the extraction's.
+# buffer at the pin while its setup slack is at least setup_floor ns: the
+# strongest of sg13g2_buf_4, _2 and _1 that brings the pin to the margin,
+# as long as setup stays above zero. The margin is the hold repair's, which
+# covers the 0.008 ns between this session's reading and the extraction's.
+# A trial with sg13g2_buf_1 alone on run 15b's first round gave 0.074 ns of
+# hold at the fast corner and cost 0.189 ns of setup at the slow one, which
+# left +0.002 ns at sign-off.
 proc eco_hold_at_block_inputs {margin setup_floor max_cells} {
   set added 0
   set tried {}
@@ -691,11 +694,44 @@ proc eco_hold_at_block_inputs {margin setup_floor max_cells} {
         continue
       }
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin \
+      set cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+      insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin \
         -location [list [flow_um $x] [flow_um $y]] \
         -buffer_name holdpin_$added -net_name holdpin_net_$added
-      puts [format "eco: buffer holdpin_%d ahead of %s, hold %.3f ns, setup slack %.3f ns" \
-          $added $name $hold $setup]
+      # The strongest buffer that brings the pin to the margin costs the
+      # least setup; a weaker one is taken only while setup stays above 0.
+      # The resizer adds a number to the name that it is given, so the
+      # buffer is found as the pin's new driver.
+      set buffer ""
+      foreach other [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set buffer [[$other getInst] getName]
+        }
+      }
+      if {$buffer eq ""} {
+        error "no driver at $name after the buffer went in"
+      }
+      set kept [lindex $cells 0]
+      foreach cell $cells {
+        if {$cell ne $kept} {
+          replace_cell $buffer $cell
+        }
+        kit_derate fast
+        set hold_now [get_property $pin slack_min]
+        kit_derate $::flow_roles
+        set setup_now [get_property $pin slack_max]
+        puts [format "eco: %s as %s: hold %.3f ns, setup %.3f ns" $buffer $cell $hold_now $setup_now]
+        if {$setup_now < 0} {
+          if {$cell ne $kept} {
+            replace_cell $buffer $kept
+          }
+          break
+        }
+        set kept $cell
+        if {$hold_now >= $margin} break
+      }
+      puts [format "eco: buffer %s (%s) ahead of %s, hold %.3f ns, setup slack %.3f ns before" \
+          $buffer $kept $name $hold $setup]
       incr added
       incr inserted
       break
