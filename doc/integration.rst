@@ -7,11 +7,12 @@ Enping-SCP integration notes
 
 Enping-SCP is handed to chip integration as the routed top ``enping_scp``,
 3,331 x 2,340 um, with its four instances of the hardened partition
-``scp_channel``. The block passes the sign-off command at both levels but is
-not signed off yet, because the project's own trunk check still misses
+``scp_channel``. This is release 1.0 (commit ``a1e8c4a``), built by run 16,
+one ``make signoff`` from a clean checkout that gave ``SIGNOFF PASS`` at both
+levels, and ``signoff run --release`` passed at both levels on its build. The
+block is not signed off, because the project's own trunk check still misses
 (section 11). Figures in these notes are those of run 11 unless a run is
-named; section 11 gives run 14's, the clean build whose databases a release
-would hand over.
+named; sections 3.2, 4.1, 10 and 11 give run 16's.
 
 1.1 Views
 ---------
@@ -189,20 +190,20 @@ strap for more than 50 um must keep 5 um from it (the kit's TM2.bR).
 The static IR drop that sign-off measured at each level is listed in the
 following table, against the specification's share of the 3% per rail
 (section 11 of the specification). It was analysed at the typical corner's
-power with the testbench's workload activity, 41.3 mW for a partition and
-208.8 mW for the whole block (run 11).
+power with the testbench's workload activity, 42.1 mW for a partition and
+210.0 mW for the whole block (run 16).
 
 ================ ========== ========== ==========
 level            VDD        VSS        budget
 ================ ========== ========== ==========
-``scp_channel``  0.060%     0.047%     2%
-``enping_scp``   0.091%     0.106%     1%
-both levels      0.151%     0.153%     3%
+``scp_channel``  0.063%     0.052%     2%
+``enping_scp``   0.112%     0.082%     1%
+both levels      0.175%     0.134%     3%
 ================ ========== ========== ==========
 
 The analysis holds every TopMetal2 strap at the supply along its whole
 length, because the whole strap is the pin. The two levels together drop at
-most 0.153%, which leaves 2.84% of the 3% per rail to the SoC. That share
+most 0.175%, which leaves 2.82% of the 3% per rail to the SoC. That share
 covers the SoC's grid up to the strap ends and the drop along each strap
 from its ends inward, which no analysis of the block has measured.
 
@@ -216,14 +217,14 @@ from its ends inward, which no analysis of the block has measured.
 north edge, over the west column. Their latest insertion from the pin and
 their skew over the registers of both levels, measured flat on the routed
 layouts, are listed in the following table with the worst slew at any pin
-of the trees (run 11).
+of the trees (run 16).
 
 ========= =================== ========= =================== ========= ==========
 corner    clk_core insertion  skew      clk_laser insertion skew      tree slew
 ========= =================== ========= =================== ========= ==========
-slow      4.238 ns            0.632 ns  0.951 ns            0.065 ns  0.363 ns
-typical   2.634 ns            0.455 ns  0.580 ns            0.044 ns  0.235 ns
-fast      1.850 ns            0.323 ns  0.391 ns            0.023 ns  0.192 ns
+slow      4.317 ns            0.533 ns  0.964 ns            0.067 ns  0.396 ns
+typical   2.675 ns            0.368 ns  0.588 ns            0.044 ns  0.255 ns
+fast      1.912 ns            0.316 ns  0.396 ns            0.021 ns  0.201 ns
 ========= =================== ========= =================== ========= ==========
 
 The two clocks are asynchronous. The block's SDC bounds each crossing
@@ -397,13 +398,13 @@ The following figures rest on a model rather than on the layouts of both
 levels, and are estimates to that extent:
 
 * The power and the IR drops of section 3 are at the typical corner, with
-  each partition as a power model at the top (run 11).
-* The top's sign-off timing, setup +0.252 ns and hold +0.039 ns, times the
-  partitions by their timing models and read the kit's older Liberty copy
-  (run 11). Flat timing over both layouts is the figure that holds (section
-  11).
+  each partition as a power model at the top (run 16).
+* The top's sign-off timing, setup +0.055 ns and hold +0.027 ns, times the
+  partitions by their timing models (run 16). Flat timing over both
+  layouts, setup +0.048 ns and hold +0.010 ns in every mode and corner, is
+  the figure that holds (section 11).
 * The top's DRC and LVS treat the partition as a black box, whose own DRC
-  and LVS passed (run 11).
+  and LVS passed (run 16).
 
 At the fast corner the SRAM timing comes from the kit's -55 C view and the
 cells' from the -40 C one. No figure rests on a typical-only SRAM model,
@@ -418,9 +419,9 @@ given in the following table.
 =================== ==========================================================================
 item                figure and cause
 =================== ==========================================================================
-clock trunk rule    1.30 mm of 44.1 mm of trunk wire in the partition (run 15) and 4.85 mm of
-                    67.4 mm at the top (run 15b) on Metal2 and Metal3 at buffer pins and where
-                    the ECO routes clock nets again, none at minimum width; the partition's
+clock trunk rule    1.30 mm of 44.1 mm of trunk wire in the partition and 4.77 mm of 68.2 mm
+                    at the top (run 16) on Metal2 and Metal3 at buffer pins and where the
+                    ECO routes clock nets again, none at minimum width; the partition's
                     flow straightens trunk pins after each detailed route, the top's does not
 status budget       the SDC gives ``status_*`` 3.5 ns of output delay, the specification's
                     section 13.2 3.57 ns
@@ -428,12 +429,12 @@ strap drop          the drop along the TopMetal2 straps from their ends is not a
 =================== ==========================================================================
 
 Flat timing, which missed in run 11, passes in every mode and corner on the
-layouts of run 14 (setup +0.171 ns, hold +0.009 ns), and the flat
-``clk_core`` skew is 0.507 ns at the slow corner (insertion 4.225 ns). The
+layouts of run 16 (setup +0.048 ns, hold +0.010 ns), and the flat
+``clk_core`` skew is 0.533 ns at the slow corner (insertion 4.317 ns). The
 top's timing model, written on the flat design of both levels (section
 1.4), agrees with flat timing within the specification's 0.05 ns at both
-corners: within 0.022 ns at the slow corner and 0.016 ns at the fast one on
-run 14's layouts. The figures that follow were measured on run 13's
+corners: within 0.021 ns at the slow corner and 0.015 ns at the fast one on
+run 16's layouts. The figures that follow were measured on run 13's
 layouts. At the check's seven ports and 16 more of the same classes, the
 inputs' setup and hold constraints are within 0.022 ns of flat. Every
 output compared, the top's own ``status_crc_error`` among them, arrives

@@ -74,6 +74,13 @@ run level                      stage reached  WNS ns  TNS ns  hold ns overflow  
 15b enping_scp, no top pass    routed         +0.320  0.00    --      --         0     --
 15b enping_scp                 ECO, round 1   +0.066  0.00    +0.014  --         0     --
 15b enping_scp                 ECO, round 2   +0.118  0.00    -0.009  --         0     549,380
+16a enping_scp, buf_1 at pin   ECO, round 2   -0.043  -0.04   +0.023  --         0     549,433
+16b enping_scp, strongest buf  ECO, round 2   +0.010  0.00    +0.023  --         0     549,440
+16  scp_channel                ECO            -0.036  -0.04   +0.003  --         0     497,117
+16  enping_scp                 global route   -0.160  -0.92   -0.136  0          --    548,014
+16  enping_scp                 routed         -0.005  -0.01   -0.065  --         0     --
+16  enping_scp                 ECO, round 1   +0.062  0.00    +0.016  --         0     --
+16  enping_scp                 ECO, round 2   +0.010  0.00    +0.023  --         0     549,440
 === ========================== ============== ======= ======= ======= ========== ===== =============
 
 Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
@@ -82,15 +89,18 @@ Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
 ``07_top_scan_route.rst``, ``08_eco_signoff.rst``,
 ``09_make_signoff.rst``, ``10_top_route.rst``, ``11_top_gap_placement.rst``,
 ``12_closure.rst``, ``12_trunk_rule.rst``, ``13_clean_signoff.rst``,
-``13_worst_paths.rst``, ``14_clean_signoff.rst``, ``14_worst_paths.rst`` and
-``15_clean_signoff.rst``. Run 15's top rows are left out, because its trunk
+``13_worst_paths.rst``, ``14_clean_signoff.rst``, ``14_worst_paths.rst``,
+``15_clean_signoff.rst``, ``16_clean_signoff.rst`` and ``16_worst_paths.rst``. Runs 16a and 16b rebuilt the top
+from its route stage on a copy of run 15's build folder with two versions of
+the ECO; run 16 is the clean run of release 1.0, whose partition's final
+database and timing views equal run 15's byte for byte. Run 15's top rows are left out, because its trunk
 pass was taken out of the top's flow after it; run 15b rebuilt the top from
 its route stage on run 15's build folder. Row 13t is a clock-stage trial on run 12b's
 placement with the gates moved and two delay buffers trimmed. In run 09 the partition's first row is a start
 that was stopped (synthesis without clock gates on the ``fft_tready``
 enables), and the top's global route stopped with seven overflowed cells. The pictures
 ``scp_channel_placed.png`` and ``enping_scp_placed.png`` are from runs 03 and 11. ``scp_channel_routed.png``
-is from run 15 and ``enping_scp_routed.png`` from run 15b, made by
+and ``enping_scp_routed.png`` are from run 16, made by
 ``flow/lib/image.tcl`` on each level's final database (as ``make
 routed-image-scp_channel routed-image-enping_scp`` runs it) and reduced to
 1,200 pixels and 64 colours with ``convert -resize 1200x -colors 64``. The placement at 2,380 x 560 um in run 07 uses

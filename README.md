@@ -12,20 +12,15 @@ the hardened partition `scp_channel`. There are ten 256x32 two-port SRAMs.
 
 ![Routed top](runs/enping_scp_routed.png)
 
-The design is **not signed off**. Run 15, `make signoff` from a clean
-checkout with an empty build folder (commit `dc261ac`), put a pass that
-straightens clock trunk pins after each detailed route into both levels'
-flows. It gave `SIGNOFF PASS scp_channel` (30 checks, setup +0.038 ns,
-hold +0.010 ns) with the partition's trunk off the rule down from 3.25 to
-1.30 mm, but the top failed: the pass left six trunk nets that the
-sign-off extraction splits, and three antenna violations. Commit `8f70252`
-takes the pass out of the top's flow, and run 15b rebuilt the top from its
-route stage on the same build: `SIGNOFF FAIL enping_scp` on three checks,
-hold -0.007 ns at `fft_ch3_tready` into `u_channel3`, one clock pin at
-155.7 ps against 150 ps at the typical corner, and the record row against
-run 14's figures. Run 14 (commit `27723ec`) remains the last build whose
-top passed every other check. Open, in `signoff/pending`: the clock trunk
-rule. See the run 15 record.
+Release 1.0 is commit `a1e8c4a`. Run 16, `make signoff` from a clean
+checkout of that commit with an empty build folder, gave `SIGNOFF PASS
+scp_channel` (30 checks) and `SIGNOFF PASS enping_scp` (31 checks), and
+`signoff run --release` passed at both levels on the same build. The
+design is nevertheless **not signed off**: the project's own clock trunk
+check still fails, 1.30 mm of 44.1 mm of trunk in the partition and 4.77 mm
+of 68.2 mm at the top are off Metal4 and Metal5, and that miss stands in
+`signoff/pending` after three attempts. Every other own check of run 16
+passes. See the run 16 record and the section on release 1.0 below.
 
 The RTL is frozen at commit `da7c484` (the segment-buffer fix). Later RTL
 changes need a reason from a report, a review or a failing test. The outlines
@@ -38,28 +33,29 @@ measured figure and the run that gave it. Run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, partition | 7.14 ns | sign-off setup +0.038 ns, hold +0.010 ns (`SIGNOFF PASS scp_channel`, kit Liberty 0.1.4) | run 15 |
-| clk_core period, top | 7.14 ns | sign-off setup +0.164 ns, hold -0.007 ns at one endpoint (not met); run 14: setup +0.174 ns, hold +0.009 ns | run 15b |
-| Sustained throughput per channel | 140 MS/s | 140.06 MS/s | bench `+test=workload`, run 14 |
-| Partition utilization | 53% | 52.7% routed | run 14 |
-| Channels between partitions | at most 30 um | 20 um | run 14 |
-| Band between the partition SRAMs | no overflow | 44.8% dense, no overflow | run 06 |
-| Correction latency | 48 cycles | at most 46, checked by an RTL assertion in every bench run | bench |
-| Clock skew over all clk_core registers, flat | 0.6 ns | 0.534 ns at the slow corner, 0.368 typical, 0.316 fast | run 15b |
-| Insertion at the top | 5.1 ns | 4.318 ns flat at the slow corner | run 15b |
-| Flat timing over both levels | no negative slack | setup +0.157 ns; hold -0.004 ns at one endpoint at the fast corner in each mode (not met); run 14: +0.171 ns and +0.009 ns | run 15b |
-| Top's timing model against flat timing | 0.05 ns | within 0.022 ns at the slow corner and 0.016 ns at the fast one, the model written on the flat design of both levels | run 14 |
-| Four-state reset simulation | no unknown control output | passes on the routed netlists | run 11 |
-| Clock-tree pin slew | 0.4 ns | 0.396 ns flat at the slow corner | run 15b |
-| Clock trunk rule | all trunk length | 1.30 mm of 44.1 mm (partition, run 15) and 4.85 mm of 67.4 mm (top, run 15b) off Metal4 and Metal5 in the final databases (not met), none at minimum width | runs 15 and 15b |
-| Static IR drop, partition | 2% of 1.08 V | 0.063% (0.76 mV) on the worse rail, ideal supplies on its 144 VSS and 141 VDD TopMetal1 pin shapes; run 14: 0.052% VSS, 0.062% VDD | run 15 |
-| Static IR drop, top | 1% of 1.08 V | 0.112% (1.35 mV) on the worse rail, ideal supplies on its 96 VSS and 93 VDD TopMetal2 pin shapes; run 14: 0.080% VSS, 0.095% VDD | run 15b |
-| DRC and LVS | clean | both levels clean, the top with the partition as a black box that passed its own | runs 15 and 15b |
-| Scan | full scan, chains by clock | 810, 811, 810, 811 in each partition, top 848, 849, 848, 849 (clk_core) and 32 (clk_laser); shift simulation passes on every chain | run 11 |
-| Coverage | 90% of lines and branches | 100% at both levels, six reasoned exclusions | CI |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20, partition 29 of 30 and 19 of 20; every survivor has a reason in doc/verification.rst | run 14 |
-| Partition size | about 17,000 cells | 23,911 synthesized, 30,897 placed after the ECO | run 15 |
-| Top size | about 14,000 cells | 27,491 synthesized, 35,956 placed after the ECO | run 15b |
+| clk_core period, partition | 7.14 ns | sign-off setup +0.038 ns, hold +0.010 ns (`SIGNOFF PASS scp_channel`) | run 16 |
+| clk_core period, top | 7.14 ns | sign-off setup +0.055 ns, hold +0.027 ns (`SIGNOFF PASS enping_scp`) | run 16 |
+| Sustained throughput per channel | 140 MS/s | 140.06 MS/s | bench `+test=workload`, run 16 |
+| Partition utilization | 53% | 52.72% routed | run 16 |
+| Channels between partitions | at most 30 um | 20 um | run 16 |
+| Band between the partition SRAMs | no overflow | 44.8% dense, no overflow (not measured again since) | run 06 |
+| Correction latency | 48 cycles | at most 46, checked by an RTL assertion in every bench run | bench, run 16 |
+| Clock skew over all clk_core registers, flat | 0.6 ns | 0.533 ns at the slow corner, 0.368 typical, 0.316 fast | run 16 |
+| Insertion at the top | 5.1 ns | 4.317 ns flat at the slow corner | run 16 |
+| Flat timing over both levels | no negative slack | setup +0.048 ns, hold +0.010 ns, every mode and corner | run 16 |
+| Top's timing model against flat timing | 0.05 ns | within 0.021 ns at the slow corner and 0.015 ns at the fast one, the model written on the flat design of both levels | run 16 |
+| Four-state reset simulation | no unknown control output | passes on the final netlists | run 16 |
+| Clock pin slew at the typical corner | 150 ps | 142.5 ps (partition), 93.5 ps (top) at sign-off | run 16 |
+| Clock-tree pin slew | 0.4 ns | 0.396 ns flat at the slow corner | run 16 |
+| Clock trunk rule | all trunk length | 1.30 mm of 44.1 mm (partition) and 4.77 mm of 68.2 mm (top) off Metal4 and Metal5 in the final databases (not met), none at minimum width | run 16 |
+| Static IR drop, partition | 2% of 1.08 V | 0.063% (0.76 mV) VDD, 0.052% VSS, ideal supplies on its 144 VSS and 141 VDD TopMetal1 pin shapes | run 16 |
+| Static IR drop, top | 1% of 1.08 V | 0.112% (1.35 mV) VDD, 0.082% VSS, ideal supplies on its 96 VSS and 93 VDD TopMetal2 pin shapes | run 16 |
+| DRC and LVS | clean | both levels clean, the top with the partition as a black box that passed its own | run 16 |
+| Scan | full scan, chains by clock | 810, 811, 810, 811 in each partition, top 848, 849, 848, 849 (clk_core) and 32 (clk_laser); shift simulation passes on every chain | run 16 |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both levels, with seven reasoned exclusions at each | run 16 |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20, partition 29 of 30 and 19 of 20; every survivor has a reason in doc/verification.rst | run 16 |
+| Partition size | about 17,000 cells | 23,911 synthesized, 30,897 placed after the ECO | run 16 |
+| Top size | about 14,000 cells | 27,491 synthesized, 35,962 placed after the ECO | run 16 |
 
 The IR drop figures take the block's own supply pins as ideal sources. The
 drop along the SoC's straps to those pins is the SoC's share (the
@@ -98,8 +94,11 @@ register groups that arrive early into the level's clock window
 (`flow/lib/clock_trim.tcl`), on the partition's own arrivals and, in the
 top's second round, on a flat table of both levels' arrivals
 (`flow/lib/clock_flat.tcl`); it splits clock
-buffers that break the fanout limit or the clock slew target; it repairs
-slew, capacitance, hold and setup, then slew and capacitance once more on
+buffers that break the fanout limit or the clock slew target, and moves a
+register that hangs on a branch clock net with too slow a slew to the
+nearest leaf buffer's net; it repairs slew, capacitance, hold and setup,
+puts one buffer ahead of a partition input that is still short of hold,
+then repairs slew and capacitance once more on
 placement estimates for the nets that the repairs created; it legalizes only
 the cells that changed, reroutes the changed nets and every clock net, and
 repairs antennas on the detailed routes. The GDS, the extraction and the
@@ -139,34 +138,48 @@ off.
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run table, run records, recorded sign-off figures and layout pictures |
 
-## Status
+## Release 1.0
+
+Release 1.0 is commit `a1e8c4a`, on the figures of run 16 (the run 16
+record in `runs/`): `make signoff` from a clean checkout of that commit with
+an empty build folder, four threads for every OpenROAD stage and eight for
+detailed routing, the ECO and the partition's trunk pass, 2 h 48 min. Both
+levels gave `SIGNOFF PASS`, and `signoff run signoff/LEVEL.toml --release`
+passed at both levels on the same build. `runs/signoff.csv` holds run 16's
+figures, written afterwards by `signoff run --record` in runs of their own.
 
 Closed: specification, interface and review table; bit-exact reference
 model; RTL of both levels, frozen; testbench with twelve runs, all passing at
-140.06 MS/s and from random initial state at gate level, and a reset bench
-from random and all-ones starts; coverage and mutants; constraints of both
-levels in all three modes; scan at both levels; both levels routed to GDS
-from one clean `make signoff` (run 14) with DRC and LVS clean, timing met at
-sign-off, flat timing met in every mode and corner, and the flat clock skew
-and the top's timing model within their limits. Runs 15 and 15b keep DRC and
-LVS clean at both levels and the partition's sign-off. `make handoff` writes the
-hand-off views (doc/integration.rst lists them).
+140.06 MS/s and at gate level from random and all-ones starts, and a reset
+bench from random and all-ones starts; coverage and mutants; constraints of
+both levels in all three modes; scan at both levels; both levels routed to
+GDS with DRC and LVS clean and timing met at sign-off; flat timing in every
+mode and corner, the flat clock skew and insertion, the clock-tree pin slew,
+the top's timing model, utilization, TopMetal2 spacing, derates, scan shift
+and four-state reset simulation, each passing in run 16.
 
-Open in run 15b, the latest build of the current flow:
+Open, and the reason why the design is **not signed off**:
 
-* The top's sign-off: hold -0.007 ns at one endpoint at the fast corner
-  (`fft_ch3_tready` into `u_channel3`), which the second ECO round sees but
-  does not repair, and one top register's clock pin at 155.7 ps against
-  150 ps at the typical corner. Both appeared when the partition was
-  rebuilt with the trunk pass (run 15 record).
 * The clock trunk rule, a row of `signoff/pending` after three attempts:
-  1.30 mm of 44.1 mm in the partition (run 15) and 4.85 mm of 67.4 mm at
-  the top (run 15b) off rule, Metal2 and Metal3 where the router reaches
-  buffer pins, clock wire that the ECO lays again when it reroutes every
-  clock net, and what is left of the delay-buffer chains. The partition's
-  flow straightens trunk pins after each detailed route
+  1.30 mm of 44.1 mm in the partition and 4.77 mm of 68.2 mm at the top
+  (run 16) are off Metal4 and Metal5, Metal2 and Metal3 where the router
+  reaches buffer pins (partition 0.51 mm, top 1.95 mm), clock wire that the
+  ECO lays again when it reroutes every clock net (0.69 mm, 2.51 mm) and
+  what is left of the delay-buffer chains (0.10 mm, 0.31 mm). The
+  partition's flow straightens trunk pins after each detailed route
   (`flow/lib/trunk_route.tcl`); at the top that pass left nets that the
-  sign-off extraction splits and is not run.
+  sign-off extraction splits, and is not run.
+* The misses of the reset test plan (doc/verification.rst, section 4.5):
+  the random-start reset runs run on no netlist.
+
+The hand-off views are built from a completed `make signoff` with
+
+    make handoff
+
+which writes them into `build/handoff` with their checksums
+(doc/integration.rst, section 1, lists each view, the stage that writes it
+and its corners). The integration notes give the outline, pins, power,
+clocks, resets, port budgets, scan and open items for chip integration.
 
 The partition's sign-off and the flow read the kit's standard-cell Liberty
 (revision 0.1.4) through `build/kit/lib`. The flow repairs on sign-off's
@@ -174,6 +187,8 @@ corner parasitics (capacitance scaled by 1.12 at the slow corner and 0.88 at
 the fast one), fanout buffering takes `sg13g2_buf_2` or larger, data slews
 are held to 0.6 ns, and the partition's timing views carry each corner's
 derates in their input checks (run 12 record). The top's clock gates ride
-its register tree (`flow/lib/clock_share.tcl`, run 13 record), and both
+its register tree (`flow/lib/clock_share.tcl`, run 13 record), both
 levels' ECOs hold the routed clock arrivals to a window
-(`flow/lib/clock_trim.tcl`, run 14 record).
+(`flow/lib/clock_trim.tcl`, run 14 record), move a register off a branch
+clock net whose slew would pass the typical corner's limit, and put one
+buffer ahead of a partition input that is short of hold (run 16 record).
