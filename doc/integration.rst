@@ -54,8 +54,8 @@ The top's GDS stage already streams the top's DEF with the partition's GDS
 in place of its abstract, and stops on any cell without a layout. Its
 ``final.gds`` is therefore handed over as it is, once ``make handoff`` has
 found ``scp_channel`` placed four times in it and every cell of the
-partition's GDS in it with the same shapes and instances (237 cells, run
-11).
+partition's GDS in it with the same shapes and instances (238 cells, run
+16).
 
 The netlists without supply pins leave out the cells that have no signal
 pin, the fill cells, which no simulation or timing run needs.
