@@ -472,9 +472,17 @@ flow_repair_design -slew_margin $::data_slew_margin -cap_margin 20
 # The session's shared factors would put the slow corner's aging derate on
 # the fast clock paths, and repair hold that sign-off does not see, at a cost
 # in setup.
+#
+# The ECO's margin is 0.05 ns, above the 0.03 ns of the earlier stages,
+# because the ECO's own placement and routing move hold after its repair. In
+# run 17 the partition's repair ended with every endpoint at +0.034 ns or
+# more; after the ECO's route u_segment_buffer.load_phase[7] (SCD, from
+# cor_freq_entry[98]) read +0.004 ns in the ECO's report and +0.001 ns at
+# sign-off, and the same endpoint missed by 0.0002 ns in a trial before.
+set ::eco_hold_margin 0.05
 proc eco_repair_hold {} {
   kit_derate fast
-  repair_timing -hold -hold_margin 0.03
+  repair_timing -hold -hold_margin $::eco_hold_margin
   kit_derate $::flow_roles
 }
 
@@ -618,14 +626,14 @@ puts "eco: [eco_bypass_hold_buffers] loads moved ahead of hold buffers"
 # u_output_stage.ready_q 0.065 ns early at the fast corner, beside the
 # output stage's clock gate enable, with 0.486 ns of setup slack at the
 # slow one. The smallest delay cell (about 0.1 ns fast and 0.3 ns slow)
-# goes in front of such a register input alone, one a round, while the
-# input has margin ns of setup slack.
+# goes in front of such a register input alone, one a round, while its
+# hold slack is under the ECO's margin and it has margin ns of setup slack.
 proc eco_hold_at_loads {margin max_cells} {
   set added 0
   set tried {}
   while {$added < $max_cells} {
     kit_derate fast
-    set ends [find_timing_paths -path_delay min -group_path_count 20 -slack_max 0.03]
+    set ends [find_timing_paths -path_delay min -group_path_count 20 -slack_max $::eco_hold_margin]
     set pins {}
     foreach path_end $ends {
       set pin [get_property $path_end endpoint]
