@@ -7,12 +7,12 @@ Enping-SCP integration notes
 
 Enping-SCP is handed to chip integration as the routed top ``enping_scp``,
 3,331 x 2,340 um, with its four instances of the hardened partition
-``scp_channel``. This is release 1.0 (commit ``a1e8c4a``), built by run 16,
+``scp_channel``. This is release 1.1 (commit ``1858c4d``), built by run 18,
 one ``make signoff`` from a clean checkout that gave ``SIGNOFF PASS`` at both
-levels, and ``signoff run --release`` passed at both levels on its build. The
-block is not signed off, because the project's own trunk check still misses
-(section 11). Figures in these notes are those of run 11 unless a run is
-named; sections 3.2, 4.1, 10 and 11 give run 16's.
+levels, and ``signoff run --release`` passed at both levels on its build.
+Release 1.0 (commit ``a1e8c4a``, run 16) is the one before. The block is not
+signed off, because the project's own trunk check still misses (section
+11). Figures in these notes are those of run 11 unless a run is named.
 
 1.1 Views
 ---------
@@ -155,8 +155,8 @@ pins                                            edge   layer   position um
 The abstract obstructs every layer from Metal1 to TopMetal2 over the whole
 outline, so the SoC routes nothing across the block and reaches each pin
 from outside the outline. The partition's signal pins are on Metal3 in
-release 1.0. From commit ``7b7bdf1`` on (run 17), the partition's clock pin
-``clk_core`` lies on Metal5, 0.4 um wide, at the same place in the middle of
+release 1.0 and 1.1. From commit ``7b7bdf1`` on (run 17, and so in release
+1.1), the partition's clock pin ``clk_core`` lies on Metal5, 0.4 um wide, at the same place in the middle of
 its west edge in the band between the SRAMs, so that the clock trunk reaches
 it on its own layer, and the abstract ``scp_channel.lef`` written from such
 a build carries it there. Inside, the top routes its signals on Metal2 to
@@ -410,12 +410,12 @@ levels, and are estimates to that extent:
 
 * The power and the IR drops of section 3 are at the typical corner, with
   each partition as a power model at the top (run 16).
-* The top's sign-off timing, setup +0.055 ns and hold +0.027 ns, times the
-  partitions by their timing models (run 16). Flat timing over both
-  layouts, setup +0.048 ns and hold +0.010 ns in every mode and corner, is
+* The top's sign-off timing, setup +0.132 ns and hold +0.049 ns, times the
+  partitions by their timing models (run 18). Flat timing over both
+  layouts, setup +0.153 ns and hold +0.028 ns in every mode and corner, is
   the figure that holds (section 11).
 * The top's DRC and LVS treat the partition as a black box, whose own DRC
-  and LVS passed (run 16).
+  and LVS passed (run 18).
 
 At the fast corner the SRAM timing comes from the kit's -55 C view and the
 cells' from the -40 C one. No figure rests on a typical-only SRAM model,
@@ -430,29 +430,31 @@ given in the following table.
 =================== ==========================================================================
 item                figure and cause
 =================== ==========================================================================
-clock trunk rule    1.30 mm of 44.1 mm of trunk wire in the partition and 4.77 mm of 68.2 mm
-                    at the top in release 1.0 (run 16), on Metal2 and Metal3 at buffer
-                    pins and where the ECO routes clock nets again. Run 17, with the
-                    trunk pass at both levels, left 0.14 mm and 0.24 mm, but its top
-                    did not sign off (run 17 record).
+clock trunk rule    0.07 mm of 45.0 mm of trunk wire in the partition and 0.11 mm of 69.0 mm
+                    at the top in release 1.1 (run 18; release 1.0: 1.30 mm and 4.77 mm),
+                    where no via stack and path fit at a pin, on three delay-chain nets
+                    at the top, at minimum width into three partition clock pins, and
+                    on one net that the top's second ECO round made for a pad buffer
+                    ahead of ``u_channel1/clk_core`` without the trunk rule (run 18
+                    record).
 status budget       Both levels' SDC give the status outputs 3.57 ns from commit
                     ``ac42e3c`` on, half the period as the specification derives it, in
                     place of 3.5 ns. At 3.57 ns run 16's final databases keep 1.465 ns
                     of setup slack at the top (``status_overflow[3]``) and 2.475 ns in
                     the partition, at the slow corner in ``func``. Release 1.0's
-                    hand-off SDC carries 3.5 ns. Run 17 timed both levels at 3.57 ns,
-                    and no status path was among its misses.
+                    hand-off SDC carries 3.5 ns, release 1.1's 3.57 ns; run 18 signed
+                    off both levels with it.
 strap drop          Fed only at the strap ends, the top drops 0.588% on ``VDD`` and
                     0.781% on ``VSS`` (run 16, section 3.2), within its 1%.
 =================== ==========================================================================
 
 Flat timing, which missed in run 11, passes in every mode and corner on the
-layouts of run 16 (setup +0.048 ns, hold +0.010 ns), and the flat
-``clk_core`` skew is 0.533 ns at the slow corner (insertion 4.317 ns). The
+layouts of run 18 (setup +0.153 ns, hold +0.028 ns), and the flat
+``clk_core`` skew is 0.575 ns at the slow corner (insertion 4.320 ns). The
 top's timing model, written on the flat design of both levels (section
 1.4), agrees with flat timing within the specification's 0.05 ns at both
-corners: within 0.021 ns at the slow corner and 0.015 ns at the fast one on
-run 16's layouts. The figures that follow were measured on run 13's
+corners: within 0.024 ns at the slow corner and 0.018 ns at the fast one on
+run 18's layouts. The figures that follow were measured on run 13's
 layouts. At the check's seven ports and 16 more of the same classes, the
 inputs' setup and hold constraints are within 0.022 ns of flat. Every
 output compared, the top's own ``status_crc_error`` among them, arrives

@@ -12,21 +12,15 @@ the hardened partition `scp_channel`. There are ten 256x32 two-port SRAMs.
 
 ![Routed top](runs/enping_scp_routed.png)
 
-Release 1.0 is commit `a1e8c4a` (run 16, `SIGNOFF PASS` at both levels and
-`signoff run --release` passed at both). The design is **not signed off**:
-the project's own clock trunk check fails, and that miss stands in
-`signoff/pending` after four attempts. The latest run, run 17 (`make
-signoff` from a clean checkout of `7b7bdf1`), runs the trunk pass at both
-levels and cuts the trunk wire off Metal4 and Metal5 from 1.30 mm to 0.14 mm
-in the partition and from 4.77 mm to 0.24 mm at the top. The partition gave
-`SIGNOFF PASS scp_channel` and passed `signoff run --release`, but the top
-failed sign-off on one hold path in shift mode (-0.062 ns at the fast
-corner), and the own flat timing and clock-tree checks failed on the same
-clock branch net, because the top's last trunk pass laid a staircase of
-Via4s on it. The fix (a higher cost for a change of layer in the
-pass's search) passes that path in a trial on run 17's build; it has not yet
-run in a clean `make signoff`, so there is no release 1.1. See the run 17
-record and the section on release 1.0 below.
+Release 1.1 is commit `1858c4d`, built by run 18: one `make signoff`
+from a clean checkout with an empty build folder gave `SIGNOFF PASS` at both
+levels, `signoff run --release` passed at both levels on its build, and
+`make handoff` wrote the views. The design is **not signed off**: the
+project's own clock trunk check still fails, and that miss stands in
+`signoff/pending` after four attempts. Release 1.1 runs a trunk pass at both
+levels and cuts the trunk wire off Metal4 and Metal5 from 1.30 mm to 0.07
+mm in the partition and from 4.77 mm to 0.11 mm at the top (release 1.0,
+run 16). See the sections on both releases below and the run 18 record.
 
 The RTL is frozen at commit `da7c484` (the segment-buffer fix). Later RTL
 changes need a reason from a report, a review or a failing test. The outlines
@@ -39,29 +33,29 @@ measured figure and the run that gave it. Run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, partition | 7.14 ns | sign-off setup +0.111 ns, hold +0.001 ns (`SIGNOFF PASS scp_channel`) | run 17 |
-| clk_core period, top | 7.14 ns | sign-off setup +0.165 ns, hold -0.062 ns at one endpoint in shift at the fast corner (not met; run 16: setup +0.055 ns, hold +0.027 ns, `SIGNOFF PASS enping_scp`) | run 17 |
-| Sustained throughput per channel | 140 MS/s | 140.06 MS/s | bench `+test=workload`, run 16 |
-| Partition utilization | 53% | 52.72% routed | run 16 |
-| Channels between partitions | at most 30 um | 20 um | run 16 |
+| clk_core period, partition | 7.14 ns | sign-off setup +0.113 ns, hold +0.028 ns (`SIGNOFF PASS scp_channel`) | run 18 |
+| clk_core period, top | 7.14 ns | sign-off setup +0.132 ns, hold +0.049 ns (`SIGNOFF PASS enping_scp`) | run 18 |
+| Sustained throughput per channel | 140 MS/s | 140.06 MS/s | bench `+test=workload`, run 18 |
+| Partition utilization | 53% | 52.77% routed | run 18 |
+| Channels between partitions | at most 30 um | 20 um | run 18 |
 | Band between the partition SRAMs | no overflow | 62.6% of the free sites in the final database, fill excluded, and 57.9% of the band's area (44.8% placed in run 06). The partition's global-route overflow was last reported in run 12, none | runs 16 and 17, overflow run 12 |
-| Correction latency | 48 cycles | at most 46, checked by an RTL assertion in every bench run | bench, run 16 |
-| Clock skew over all clk_core registers, flat | 0.6 ns | 0.533 ns at the slow corner, 0.368 typical, 0.316 fast | run 16 |
-| Insertion at the top | 5.1 ns | 4.317 ns flat at the slow corner | run 16 |
-| Flat timing over both levels | no negative slack | setup +0.048 ns, hold +0.010 ns, every mode and corner | run 16 |
-| Top's timing model against flat timing | 0.05 ns | within 0.021 ns at the slow corner and 0.015 ns at the fast one, the model written on the flat design of both levels | run 16 |
-| Four-state reset simulation | no unknown control output | passes on the final netlists | run 16 |
-| Clock pin slew at the typical corner | 150 ps | 142.5 ps (partition), 93.5 ps (top) at sign-off | run 16 |
-| Clock-tree pin slew | 0.4 ns | 0.396 ns flat at the slow corner | run 16 |
-| Clock trunk rule | all trunk length | 0.14 mm of 45.0 mm (partition) and 0.24 mm of 69.1 mm (top) off Metal4 and Metal5 in the final databases (not met), 4.8 um of it at minimum width on Metal5 into the partition clock pins | run 17 |
-| Static IR drop, partition | 2% of 1.08 V | 0.063% (0.76 mV) VDD, 0.052% VSS, ideal supplies on its 144 VSS and 141 VDD TopMetal1 pin shapes | run 16 |
-| Static IR drop, top | 1% of 1.08 V | 0.112% (1.35 mV) VDD, 0.082% VSS, ideal supplies on its 96 VSS and 93 VDD TopMetal2 pin shapes | run 16 |
-| DRC and LVS | clean | both levels clean, the top with the partition as a black box that passed its own | run 16 |
-| Scan | full scan, chains by clock | 810, 811, 810, 811 in each partition, top 848, 849, 848, 849 (clk_core) and 32 (clk_laser); shift simulation passes on every chain | run 16 |
-| Coverage | 90% of lines and branches | 100% of lines and branches at both levels, with seven reasoned exclusions at each | run 16 |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20, partition 29 of 30 and 19 of 20; every survivor has a reason in doc/verification.rst | run 16 |
-| Partition size | about 17,000 cells | 23,911 synthesized, 30,897 placed after the ECO | run 16 |
-| Top size | about 14,000 cells | 27,491 synthesized, 35,962 placed after the ECO | run 16 |
+| Correction latency | 48 cycles | at most 46, checked by an RTL assertion in every bench run | bench, run 18 |
+| Clock skew over all clk_core registers, flat | 0.6 ns | 0.575 ns at the slow corner, 0.352 typical, 0.287 fast | run 18 |
+| Insertion at the top | 5.1 ns | 4.320 ns flat at the slow corner | run 18 |
+| Flat timing over both levels | no negative slack | setup +0.153 ns, hold +0.028 ns, every mode and corner | run 18 |
+| Top's timing model against flat timing | 0.05 ns | within 0.024 ns at the slow corner and 0.018 ns at the fast one, the model written on the flat design of both levels | run 18 |
+| Four-state reset simulation | no unknown control output | passes on the final netlists | run 18 |
+| Clock pin slew at the typical corner | 150 ps | 134.1 ps (partition), 71.9 ps (top) at sign-off | run 18 |
+| Clock-tree pin slew | 0.4 ns | 0.36 ns flat at the slow corner | run 18 |
+| Clock trunk rule | all trunk length | 0.07 mm of 45.0 mm (partition) and 0.11 mm of 69.0 mm (top) off Metal4 and Metal5 or below the trunk width in the final databases (not met) | run 18 |
+| Static IR drop, partition | 2% of 1.08 V | 0.063% (0.76 mV) VDD, 0.052% VSS, ideal supplies on its 144 VSS and 141 VDD TopMetal1 pin shapes | run 18 |
+| Static IR drop, top | 1% of 1.08 V | 0.110% (1.31 mV) VDD, 0.084% VSS, ideal supplies on its 96 VSS and 93 VDD TopMetal2 pin shapes | run 18 |
+| DRC and LVS | clean | both levels clean, the top with the partition as a black box that passed its own | run 18 |
+| Scan | full scan, chains by clock | 810, 811, 810, 811 in each partition, top 848, 849, 848, 849 (clk_core) and 32 (clk_laser); shift simulation passes on every chain | run 18 |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both levels, with seven reasoned exclusions at each | run 18 |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20, partition 29 of 30 and 19 of 20; every survivor has a reason in doc/verification.rst | run 18 |
+| Partition size | about 17,000 cells | 23,911 synthesized, 30,930 placed after the ECO | run 18 |
+| Top size | about 14,000 cells | 27,491 synthesized, 36,052 placed after the ECO | run 18 |
 
 The IR drop figures take the block's own supply pins as ideal sources. The
 drop along the SoC's straps to those pins is the SoC's share (the
@@ -105,13 +99,15 @@ top's second round, on a flat table of both levels' arrivals
 (`flow/lib/clock_flat.tcl`); it splits clock
 buffers that break the fanout limit or the clock slew target, and moves a
 register that hangs on a branch clock net with too slow a slew to the
-nearest leaf buffer's net; it repairs slew, capacitance, hold and setup,
+nearest leaf buffer's net; it repairs slew, capacitance, hold (to 0.05 ns) and setup,
 puts one buffer ahead of a partition input that is still short of hold,
 then repairs slew and capacitance once more on
 placement estimates for the nets that the repairs created; it legalizes only
-the cells that changed, reroutes the changed nets and every clock net, and
-repairs antennas on the detailed routes. The GDS, the extraction and the
-partition's views are written from its output. At the top the stage runs twice,
+the cells that changed, reroutes the changed nets and the clock nets whose
+pins changed, keeping the other clock wires, and repairs antennas on the
+detailed routes. The trunk pass then runs on its output
+(`flow/lib/trunk_route.tcl`), and the GDS, the extraction and the
+partition's views are written from the pass's database. At the top the stage runs twice,
 the second round on the first round's own extraction, so that the nets that
 the first round created are repaired on extracted parasitics (`make
 eco-first-enping_scp` stops after the first round). At the top, setup
@@ -147,41 +143,50 @@ off.
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run table, run records, recorded sign-off figures and layout pictures |
 
-## After release 1.0
+## Release 1.1
 
-Changed since release 1.0, and run in run 17 (commit `7b7bdf1`) except the
-last item:
+Release 1.1 is commit `1858c4d`, on the figures of run 18 (the run 18
+record in `runs/`): `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of that commit with an empty build folder, four threads for every
+OpenROAD stage and eight for detailed routing, the ECO and the trunk pass,
+3 h 15 min. Both levels gave `SIGNOFF PASS`, every project check passed
+except the clock trunk rule, `signoff run signoff/LEVEL.toml --release`
+passed at both levels on the same build (30 and 31 checks), and `make
+handoff` wrote the 32 views with their checksums. `runs/signoff.csv` holds
+run 18's figures, written by that run's `--record`.
+
+Changed since release 1.0:
 
 * The trunk pass (`flow/lib/trunk_route.tcl`, `flow/lib/trunk_access.tcl`)
-  searches Metal4 and Metal5 paths on the track grid, places Via1 pads
-  within the pin's own Metal1 shape, writes collinear wire as one segment so
-  that the extraction joins every pin, repairs antennas after its route, and
-  runs at both levels after detailed routing and after each ECO round.
+  searches Metal4 and Metal5 paths on the track grid, with a change of layer
+  charged as 10 um of wire, places Via1 pads within the pin's own Metal1
+  shape, writes collinear wire as one segment so that the extraction joins
+  every pin, repairs antennas after its route, and runs at both levels after
+  detailed routing and after each ECO round.
 * The ECO keeps the wires of clock nets whose pins stayed and routes only
-  the others again.
+  the others again, and repairs hold to 0.05 ns instead of 0.03 ns.
 * The partition's `clk_core` pin is on Metal5 at the trunk's width.
 * The status outputs have 3.57 ns of output delay at both levels, half the
   period.
 * The random-start reset runs have a target of their own, `make
   signoff-reset-start`, on the final netlists of both levels.
-* After run 17: a change of layer costs 10 um of wire in the pass's search
-  instead of 1.5 um (trial 17b in the run 17 record).
 
-Open:
+Open, and the reason why the design is **not signed off**:
 
-* Release 1.1 needs one clean `make signoff` with the last change that
-  gives `SIGNOFF PASS` at both levels.
 * The clock trunk rule, a row of `signoff/pending` after four attempts:
-  0.14 mm of 45.0 mm in the partition and 0.24 mm of 69.1 mm at the top
-  (run 17) are off Metal4 and Metal5. What is left are Metal2 jogs that join
-  a clock gate's output to its first tree buffer a few microns away, pins
-  where another trunk net's wire passes, paths that would pass the net's own
-  metal within the trunk spacing, and at the top 1.2 to 1.3 um at minimum
-  width on Metal5 into each partition's clock pin (run 17 record, by cause).
+  0.07 mm of 45.0 mm in the partition and 0.11 mm of 69.0 mm at the top
+  (run 18) are off Metal4 and Metal5 or below the trunk width. What is left
+  are Metal2 jogs that join a clock gate's output to its first tree buffer a
+  few microns away, pins where another trunk net's wire passes, paths that
+  would pass the net's own metal within the trunk spacing, three
+  delay-chain nets at the top, 1.32 um at minimum width on Metal5 into three
+  partitions' clock pins, and one net that the top's second ECO round made
+  for a pad buffer ahead of `u_channel1/clk_core` without the trunk rule
+  (32.3 um on Metal2 and Metal3; run 18 record, by cause).
 * The random-start reset runs (doc/verification.rst, section 4.5, miss M1)
   count at no release. `make signoff-reset-start` runs them on the final
-  netlists, and all six passed at both levels on run 16's and on run 17's, but it takes 19 to 30 minutes a level and is not
-  part of `make signoff`.
+  netlists, and all six passed at both levels on run 16's and on run 17's,
+  but it takes 19 to 35 minutes a level and is not part of `make signoff`.
 
 ## Release 1.0
 
