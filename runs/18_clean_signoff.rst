@@ -208,6 +208,28 @@ three delay-chain nets (``delaynet_155``, ``_158`` and ``_160_clk_core``,
 into the pin (``clknet_leaf_6``, ``_10`` and ``_11_clk_core``) and the pad
 buffer's net above. No group is left for a supply strap.
 
+Trial 18b, after the run
+========================
+
+The ECO's rule assignment after its edits now takes the nets into the
+partitions' clock pins as the top's clock and route stages do
+(``top_partition_clock_nets`` in ``flow/enping_scp/setup.tcl``). Trial 18b
+ran the top's second ECO round and its pass with that change by hand, on a
+copy of run 18's build folder from the first round's database: the ECO gave
+the pad buffer's net the rule (438 trunk nets on the rule, 1 newly) with the
+same timing as run 18's round (setup +0.087 ns, hold +0.049 ns with the
+fast corner's derates), the pass left 10 groups by the same causes, and the
+router laid ``clknet_pinpad_u_channel1_0`` on Metal4 and Metal5 at the
+trunk's width but for the 1.32 um stub into the pin. The trunk rule on the
+trial's final database: 78.9 um of 69.0 mm off the rule on 14 nets (run 18:
+110.8 um), of which 0 um of ECO wire, 37.0 um at pins, 36.6 um of delay
+chains and 5.3 um at minimum width into four partition clock pins.
+``signoff run signoff/enping_scp.toml --only
+slack,parasitics,antenna,routing,electrical,clocks`` on its database, in a
+folder of its own, passed all six (setup +0.132 ns, hold +0.049 ns). The
+trial reran one stage on run 18's build, so it is no sign-off, and the
+change has not run in a clean ``make signoff``.
+
 What went unchecked
 ===================
 

@@ -214,12 +214,20 @@ proc top_open {database roles mode} {
 
 # The nets into the partitions' clock pins feed the partitions' own trees,
 # so they are trunk nets too, on the double-width rule
-proc top_partition_clock_trunks {} {
-  set count 0
+proc top_partition_clock_nets {} {
+  set nets {}
   foreach inst [[flow_block] getInsts] {
     if {[[$inst getMaster] getName] ne $::partition} continue
     set net [[$inst findITerm clk_core] getNet]
     if {$net eq "NULL"} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc top_partition_clock_trunks {} {
+  set count 0
+  foreach net [top_partition_clock_nets] {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr count
   }

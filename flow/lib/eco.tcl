@@ -811,13 +811,25 @@ check_placement -verbose
 # Trunk nets that the edits made take the double-width rule too: a twin
 # split from a leaf net that then fed only buffers had no rule to copy, and
 # ran 1,240 um at minimum width at the top in run 11. They are routed again.
+# At the top a net into a partition's clock pin is trunk as well, as the
+# clock and route stages set it: in run 18 the clock window's pad buffer
+# ahead of u_channel1/clk_core drove a new net without the rule, which the
+# router laid on Metal2 and Metal3 at minimum width (32.3 um).
+set trunk_nets [kit_clock_trunk_nets]
+if {[info procs top_partition_clock_nets] ne ""} {
+  lappend trunk_nets {*}[top_partition_clock_nets]
+}
 set unruled {}
-foreach net [kit_clock_trunk_nets] {
+foreach net $trunk_nets {
   if {[$net getNonDefaultRule] eq "NULL"} {
     dict set unruled [$net getName] 1
   }
 }
-puts "eco: [kit_clock_trunk_rule] trunk nets on the double-width rule, [dict size $unruled] newly"
+set ruled [kit_clock_trunk_rule]
+if {[info procs top_partition_clock_trunks] ne ""} {
+  incr ruled [top_partition_clock_trunks]
+}
+puts "eco: $ruled trunk nets on the double-width rule, [dict size $unruled] newly"
 
 set after_nets [eco_net_state]
 set rerouted 0

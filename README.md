@@ -143,6 +143,17 @@ off.
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run table, run records, recorded sign-off figures and layout pictures |
 
+## After release 1.1
+
+* The top's ECO gives the nets into the partitions' clock pins the trunk
+  rule after its edits, as the clock and route stages do. In release 1.1
+  the second ECO round's pad buffer ahead of `u_channel1/clk_core` drove a
+  net without it (32.3 um on Metal2 and Metal3). Trial 18b in the run 18
+  record reran that round with the change on run 18's build: the net is on
+  the trunk layers and width but for the 1.32 um stub into the pin, and the
+  top's trunk figure falls from 0.11 mm to 0.08 mm. It has not run in a
+  clean `make signoff`.
+
 ## Release 1.1
 
 Release 1.1 is commit `1858c4d`, on the figures of run 18 (the run 18
