@@ -197,16 +197,39 @@ no Via1 point within the pin                    0          0          2         
 a supply strap or via at the pin                0          0          0          0          0
 =============================================== ========== ========== ========== ========== ==========
 
-The partition's nine nets off the rule in its final database are five
-clock gate outputs joined by a Metal2 jog to the ``clkbuf_0`` buffer a few
-microns away (``_16081_``, ``_20456_``, ``_20471_``, ``_20474_``,
-``_20481_``; run 17 had six such nets) and four tree nets
-(``clknet_0__06986_``, ``clknet_0__15724_``, ``clknet_3_2_0__13220_``,
-``clknet_3_5_0__06986_``). The top's fourteen are seven pin-access groups,
-three delay-chain nets (``delaynet_155``, ``_158`` and ``_160_clk_core``,
-0.04 mm), the three partition clock nets with 1.32 um at minimum width
-into the pin (``clknet_leaf_6``, ``_10`` and ``_11_clk_core``) and the pad
-buffer's net above. No group is left for a supply strap.
+The flow's pass prints only the count of each cause. To name the nets, the
+pass's planner ran again by hand on each final database, in a session that
+wrote nothing, with one line added that prints each group left; it found
+the same 9 and 10 groups as the run's last passes:
+
+=============================================== =================================================
+cause                                           nets in the final databases
+=============================================== =================================================
+the new path within the trunk spacing of the    partition: ``_16081_``, ``_20456_``, ``_20471_``,
+net's own metal                                 ``_20481_``, ``clknet_3_2_0__13220_``,
+                                                ``clknet_3_5_0__06986_``; top: ``_23645_``,
+                                                ``clknet_1_1_0__08442_``,
+                                                ``clknet_2_2_0__21412_``,
+                                                ``clknet_gatepad_u_ref_frontend_u_hilbert_filter_cell_6299_0``
+another trunk net's wire at the pin             partition: ``_20474_``, ``clknet_0__15724_``,
+                                                ``clknet_0__06986_``; top: ``_23648_``,
+                                                ``clknet_3_2_1_clk_core_regs``,
+                                                ``delaynet_158_clk_core``,
+                                                ``delaynet_160_clk_core``
+no grid path within 5 um                        top: ``delaynet_155_clk_core``
+no Via1 point within the pin                    top: ``clknet_1_0_0_clk_core_regs``
+=============================================== =================================================
+
+The partition's ``_16081_``, ``_20456_``, ``_20471_``, ``_20474_`` and
+``_20481_`` are clock gate outputs joined by a Metal2 jog to the
+``clkbuf_0`` buffer a few microns away (run 17 had six such nets). The
+top's three delay-chain nets belong to one chain whose wires lie within
+about 50 by 5 um (x 484 to 532 um, y 867 to 872 um), so the chain's other
+trunk nets pass by its pins; spacing the chain's buffers apart at placement
+would be the fix at the stage that makes them, and has not been tried. Besides the groups, the top's final database has the
+three partition clock nets with 1.32 um at minimum width into the pin
+(``clknet_leaf_6``, ``_10`` and ``_11_clk_core``) and the pad buffer's net
+above. No group is left for a supply strap.
 
 Trial 18b, after the run
 ========================
@@ -242,6 +265,7 @@ What went unchecked
   extra rules (the ``make signoff`` run did).
 * The timing before each ECO pass comes from extractions run by hand with
   the flow's script on the ECO's database, not from a stage of the flow.
-* The random-start reset runs (``make signoff-reset-start``, not part of
-  ``make signoff``) had not finished on run 18's final netlists when this
-  record was written.
+* The random-start reset runs are not part of ``make signoff``. ``make
+  signoff-reset-start`` ran afterwards in the clean checkout on run 18's
+  final netlists: all six runs passed at each level (20 min for the
+  partition, 28 min for the top).

@@ -196,8 +196,9 @@ Open, and the reason why the design is **not signed off**:
   (32.3 um on Metal2 and Metal3; run 18 record, by cause).
 * The random-start reset runs (doc/verification.rst, section 4.5, miss M1)
   count at no release. `make signoff-reset-start` runs them on the final
-  netlists, and all six passed at both levels on run 16's and on run 17's,
-  but it takes 19 to 35 minutes a level and is not part of `make signoff`.
+  netlists, and all six passed at both levels on run 16's, run 17's and run
+  18's, but it takes 19 to 35 minutes a level and is not part of `make
+  signoff`.
 
 ## Release 1.0
 
