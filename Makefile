@@ -272,7 +272,7 @@ CHANNEL_VIEW_DB   ?= $(CHANNEL)/final.odb
 CHANNEL_VIEW_SPEF ?= $(CHANNEL)/final.spef
 VIEW_CORNERS      := slow typical fast
 
-$(eval $(call content_stamp,views-scp_channel,$(CHANNEL_VIEW_DB) $(CHANNEL_VIEW_SPEF) flow/lib/views.tcl flow/lib/timing_model.tcl $(CHANNEL_SETUP)))
+$(eval $(call content_stamp,views-scp_channel,$(CHANNEL_VIEW_DB) $(CHANNEL_VIEW_SPEF) flow/lib/views.tcl flow/lib/timing_model.tcl flow/lib/trunk_access.tcl $(CHANNEL_SETUP)))
 
 $(CHANNEL)/views/scp_channel.lef: $(STAMPS)/views-scp_channel.sha
 	$(call run_stage,$(CHANNEL)/logs/views_lef.log,\
@@ -404,37 +404,52 @@ signoff-scp_channel: $(CHANNEL)/final.gds
 signoff-enping_scp: $(TOP)/final.gds
 	$(SIGNOFF) run signoff/enping_scp.toml
 
-# The partition's sign-off runs while the top is built, since the top needs
-# only the partition's views. It calls the command directly, at a lower
-# priority, because a second make would race the first on the content
-# stamps. The top's level check reads the partition's report, and the flat
-# checks read both levels' outputs, so those follow. The top's sign-off runs
-# beside the own checks in the same way. The flat timing and clock tree
-# checks read its layout and parasitics, and the derate check its timing
-# reports, so those three come last: in run 10, on an empty build folder,
-# the flat checks started beside it found no top layout to read.
+# The partition's sign-off, its random-start reset runs and the reset runs'
+# bad input go while the top is built, since the top needs only the
+# partition's views. The sign-off is
+# called directly, at a lower priority, because a second make would race
+# the first on the content stamps; the reset runs' target has no
+# prerequisites. The top's level check reads the partition's report, and
+# the flat checks read both levels' outputs, so those follow. The top's
+# sign-off and reset runs go beside the own checks in the same way. The flat
+# timing and clock tree checks read its layout and parasitics, and the
+# derate check its timing reports, so those three come last: in run 10, on
+# an empty build folder, the flat checks started beside it found no top
+# layout to read.
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@$(MAKE) --no-print-directory $(CHANNEL_BUILD)
 	@failed=""; \
 	{ nice -n 5 $(SIGNOFF) run signoff/scp_channel.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/signoff-scp_channel.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/signoff-scp_channel.status; } & \
+	{ nice -n 5 $(MAKE) --no-print-directory signoff-reset-start-scp_channel > $(SIGNOFF_LOGS)/reset-start-scp_channel.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/reset-start-scp_channel.status; \
+	  nice -n 5 $(MAKE) --no-print-directory signoff-reset-start-bad > $(SIGNOFF_LOGS)/reset-start-bad.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/reset-start-bad.status; } & \
 	$(MAKE) --no-print-directory $(TOP_BUILD) || failed="$$failed top-build"; \
 	wait; \
 	tail -40 $(SIGNOFF_LOGS)/signoff-scp_channel.log; \
 	test "$$(cat $(SIGNOFF_LOGS)/signoff-scp_channel.status)" = 0 || failed="$$failed signoff-scp_channel"; \
+	tail -8 $(SIGNOFF_LOGS)/reset-start-scp_channel.log; \
+	test "$$(cat $(SIGNOFF_LOGS)/reset-start-scp_channel.status)" = 0 || failed="$$failed signoff-reset-start-scp_channel"; \
+	tail -3 $(SIGNOFF_LOGS)/reset-start-bad.log; \
+	test "$$(cat $(SIGNOFF_LOGS)/reset-start-bad.status)" = 0 || failed="$$failed signoff-reset-start-bad"; \
 	if [ -n "$$failed" ] && [ -z "$${failed##*top-build*}" ]; then \
-	  echo "signoff: the top was not built, so its sign-off and the own checks, which read it, were not run"; \
-	  echo "signoff: failed:$$failed signoff-enping_scp $(OWN_CHECKS)"; exit 1; \
+	  echo "signoff: the top was not built, so its sign-off, its reset runs and the own checks, which read it, were not run"; \
+	  echo "signoff: failed:$$failed signoff-enping_scp signoff-reset-start-enping_scp $(OWN_CHECKS)"; exit 1; \
 	fi; \
 	{ nice -n 5 $(SIGNOFF) run signoff/enping_scp.toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/signoff-enping_scp.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/signoff-enping_scp.status; } & \
+	{ nice -n 5 $(MAKE) --no-print-directory signoff-reset-start-enping_scp > $(SIGNOFF_LOGS)/reset-start-enping_scp.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/reset-start-enping_scp.status; } & \
 	for step in $(filter-out $(OWN_CHECKS_LAST),$(OWN_CHECKS)); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	wait; \
 	tail -40 $(SIGNOFF_LOGS)/signoff-enping_scp.log; \
 	test "$$(cat $(SIGNOFF_LOGS)/signoff-enping_scp.status)" = 0 || failed="$$failed signoff-enping_scp"; \
+	tail -8 $(SIGNOFF_LOGS)/reset-start-enping_scp.log; \
+	test "$$(cat $(SIGNOFF_LOGS)/reset-start-enping_scp.status)" = 0 || failed="$$failed signoff-reset-start-enping_scp"; \
 	for step in $(OWN_CHECKS_LAST); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

@@ -692,6 +692,24 @@ pass the net's own metal too closely. The pass's output is timed by the
 extraction that follows it, and the detailed route before it by an
 extraction of its own.
 
+A partition's ``clk_core`` pin is a Metal5 rectangle 1.0 um long and 0.40 um
+wide on its west edge, and the partition's abstract covers the rest of Metal5
+with one obstruction. The top's router therefore reached the pin with a stub
+at Metal5's own width of 0.20 um (1.32 um long on three partitions in run
+18), since a wider wire there would come closer than the trunk spacing to
+the obstruction. The abstract leaves the obstruction out around the pin by
+the trunk spacing and half a Metal5 track pitch, 0.63 um, because the
+partitions' origins are not on the top's 0.42 um track grid and a top wire
+on the track nearest the pin's centre lies up to 0.21 um off it. The views
+stage stops when metal of another net lies in that notch. The pass then lays
+each such stub again at the trunk width, ending on the pin's shape, where
+the trunk spacing is clear.
+
+The pass writes a line to its stage's log for each group that it leaves,
+with the level, the stage, the net, the pin that the group's Via1 stands on
+and the cause. The run records take their tables of the groups left from
+those lines (``scripts/analysis/trunk_left.py``).
+
 The ECO keeps the wires of every clock net whose pins are unchanged, fixed
 and fenced as the pass leaves them, and routes again only the clock nets
 whose pins changed. In the first full run, when kept trunk wires were left

@@ -57,7 +57,8 @@ signoff-xcheck:
 # The six runs of reset_start_tb, compiled by Verilator. The partition's
 # netlist stands in the top's RTL, and the top's netlist runs with the
 # partition's. A level takes 19 to 30 minutes, most of it in the compile,
-# so these are run after make signoff and are not among its own checks.
+# so make signoff runs the partition's beside the top's flow and the top's
+# beside its sign-off.
 RESET_START_JOBS ?= 4
 RESET_START      := $(SIM_PYTHON) scripts/signoff/reset_start.py --pdk $(PDK_ROOT) --jobs $(RESET_START_JOBS)
 

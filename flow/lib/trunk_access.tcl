@@ -1974,12 +1974,147 @@ proc access_repair_net {net} {
   dict for {key reason} $failed {
     incr left
     dict incr ::access_left $reason
+    lappend ::access_left_groups [access_left_line $net $key $pins $reason]
   }
 
   if {$changed} {
     access_write $net $current ROUTED
   }
   return [list $straightened $left]
+}
+
+# ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+# The router reaches a hardened partition's Metal5 clock pin with a stub at
+# the layer's own width. The stub is laid again at the trunk width, ending
+# on the pin's shape, where the trunk spacing is clear. The partition's
+# abstract keeps its obstruction the trunk spacing away from that pin.
+proc access_pin_stubs {net} {
+  set self [$net getName]
+  set partition_pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ni {Metal4 Metal5}} continue
+        lappend partition_pins [list [$layer getName] [access_placed $inst $box] "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  if {![llength $partition_pins]} {
+    return {0 0}
+  }
+
+  set widened 0
+  set left 0
+  set result {}
+  foreach item [access_items [$net getWire]] {
+    lassign $item kind layer rule x0 y0 extension0 x1 y1
+    if {$kind ne "seg" || $rule ne "NULL" || [$layer getName] ni {Metal4 Metal5}} {
+      lappend result $item
+      continue
+    }
+    set pin ""
+    foreach candidate $partition_pins {
+      lassign $candidate pin_layer box
+      if {$pin_layer eq [$layer getName] && ([access_inside $box $x0 $y0] || [access_inside $box $x1 $y1])} {
+        set pin $candidate
+        break
+      }
+    }
+    if {$pin eq ""} {
+      lappend result $item
+      continue
+    }
+
+    set wide [list seg $layer $::access_rule([$layer getName]) $x0 $y0 -1 $x1 $y1 -1]
+    set ::access_victims [dict create]
+    set blocker ""
+    foreach shape [access_shapes $wide] {
+      if {![access_clear $self {*}$shape [$::access_rule([$layer getName]) getSpacing]]} {
+        set blocker [access_stub_blocker $self {*}$shape [$::access_rule([$layer getName]) getSpacing]]
+        break
+      }
+    }
+    if {$blocker ne ""} {
+      incr left
+      dict incr ::access_left "minimum-width stub at a partition pin: $blocker"
+      lappend ::access_left_groups [format "trunk access: left %s %s %s at %s (%.2f, %.2f): minimum-width stub at a partition pin: %s" \
+          $::design_name [file tail $::stage_dir] $self [lindex $pin 2] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] $blocker]
+      lappend result $item
+      continue
+    }
+    foreach victim [dict keys $::access_victims] {
+      dict set ::access_cleared $victim 1
+    }
+    foreach shape [access_shapes $wide] {
+      access_add $self {*}$shape fixed [$::access_rule([$layer getName]) getSpacing]
+    }
+    lappend result $wide
+    incr widened
+  }
+  if {$widened} {
+    access_write $net $result ROUTED
+  }
+  return [list $widened $left]
+}
+
+# The kind of fixed metal of another owner within the space of a box
+proc access_stub_blocker {self layer box space} {
+  lassign $box x0 y0 x1 y1
+  set block [ord::get_db_block]
+  for {set i [expr {($x0 - $space) / $::access_bucket}]} {$i <= ($x1 + $space) / $::access_bucket} {incr i} {
+    for {set j [expr {($y0 - $space) / $::access_bucket}]} {$j <= ($y1 + $space) / $::access_bucket} {incr j} {
+      if {![dict exists $::access_index "$layer,$i,$j"]} continue
+      foreach entry [dict get $::access_index "$layer,$i,$j"] {
+        lassign $entry owner other kind reach
+        if {$owner eq $self || $kind eq "wire"} continue
+        lassign $other c0 d0 c1 d1
+        if {hypot(max(0, $c0 - $x1, $x0 - $c1), max(0, $d0 - $y1, $y0 - $d1)) >= max($space, $reach)} continue
+        if {[string match "* obstruction" $owner]} {
+          return "partition obstruction"
+        }
+        set net [$block findNet $owner]
+        if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+          return "supply strap or via"
+        }
+        return "another trunk net or pin"
+      }
+    }
+  }
+  return "own metal within the trunk spacing"
+}
+
+# A group left, named by level, stage, net, the pin that its Via1 stands
+# on and the cause
+proc access_left_line {net group pins reason} {
+  set where ""
+  foreach item $group {
+    if {[lindex $item 0] ne "via" || [[[lindex $item 1] getBottomLayer] getName] ne "Metal1"} continue
+    lassign $item kind via x y
+    foreach pin $pins {
+      lassign $pin terminal layer box
+      if {$layer ne "Metal1" || ![access_inside $box $x $y]} continue
+      if {[string match *ITerm* $terminal]} {
+        set name "[[$terminal getInst] getName]/[[$terminal getMTerm] getName]"
+      } else {
+        set name [$terminal getName]
+      }
+      set where [format "%s (%.2f, %.2f)" $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      break
+    }
+    if {$where ne ""} break
+  }
+  if {$where eq ""} {
+    set item [lindex $group 0]
+    set at [expr {[lindex $item 0] eq "seg" ? 3 : 2}]
+    lassign [lrange $item $at [expr {$at + 1}]] x y
+    set where [format "no pin (%.2f, %.2f)" [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  return "trunk access: left $::design_name [file tail $::stage_dir] [$net getName] at $where: $reason"
 }
 
 # ----------------------------------------------------------------------------
@@ -1995,7 +2130,7 @@ proc access_trunk_nets {block} {
   return $nets
 }
 
-# Returns the number of pins given straight access
+# Returns the number of pins given straight access and of pin stubs widened
 proc trunk_access_repair {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -2034,6 +2169,7 @@ proc trunk_access_repair {} {
   set repaired [dict create]
   for {set pass 1} {$pass <= 2} {incr pass} {
     set ::access_left [dict create]
+    set ::access_left_groups {}
     access_index $block
     set left 0
     set done_in_pass 0
@@ -2051,6 +2187,14 @@ proc trunk_access_repair {} {
   }
   set nets [dict size $repaired]
 
+  set stubs 0
+  foreach net [access_trunk_nets $block] {
+    lassign [access_pin_stubs $net] done missed
+    incr stubs $done
+    incr left $missed
+  }
+  puts "trunk access: $stubs partition pin stubs laid at the trunk width"
+
   set cleared 0
   foreach name [dict keys $::access_cleared] {
     set net [$block findNet $name]
@@ -2066,7 +2210,10 @@ proc trunk_access_repair {} {
   dict for {reason count} $::access_left {
     puts "trunk access: $count groups left: $reason"
   }
-  return $straightened
+  foreach line $::access_left_groups {
+    puts $line
+  }
+  return [expr {$straightened + $stubs}]
 }
 
 proc trunk_access_release {} {
