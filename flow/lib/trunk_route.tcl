@@ -36,12 +36,29 @@ proc trunk_route_around {held} {
   trunk_access_release
 }
 
+# Pin counts of every net on the trunk rule, routed or not
 proc trunk_route_pins {} {
   set pins [dict create]
-  foreach net [access_trunk_nets [ord::get_db_block]] {
-    dict set pins [$net getName] [llength [$net getITerms]]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+      dict set pins [$net getName] [llength [$net getITerms]]
+    }
   }
   return $pins
+}
+
+# The antenna repair can take a trunk net's wire away. A net left open
+# stops the stage, since the check would no longer count it.
+proc trunk_route_open {round} {
+  set open {}
+  dict for {name pins} [trunk_route_pins] {
+    if {[[[ord::get_db_block] findNet $name] getWire] eq "NULL"} {
+      lappend open $name
+    }
+  }
+  if {[llength $open]} {
+    error "trunk access: [llength $open] trunk nets without wire after antenna round $round: [join $open {, }]"
+  }
 }
 
 if {[trunk_access_repair]} {
@@ -58,12 +75,13 @@ if {[check_antennas -report_file $stage_dir/antenna.rpt]} {
     repair_antennas -iterations 1 -ratio_margin 30
     set held {}
     foreach net [access_trunk_nets [ord::get_db_block]] {
-      if {[dict get $before [$net getName]] == [llength [$net getITerms]]} {
+      if {[dict exists $before [$net getName]] && [dict get $before [$net getName]] == [llength [$net getITerms]]} {
         lappend held $net
       }
     }
     trunk_route_around $held
     puts "trunk access: antenna round $round, [llength $held] trunk nets held"
+    trunk_route_open $round
     if {[check_antennas -report_file $stage_dir/antenna.rpt] == 0} break
   }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
