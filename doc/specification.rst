@@ -705,6 +705,37 @@ stage stops when metal of another net lies in that notch. The pass then lays
 each such stub again at the trunk width, ending on the pin's shape, where
 the trunk spacing is clear.
 
+A clock gate's ``GCLK`` pin drives the ``A`` pin of its subtree's root buffer
+a few microns away, and the pass joins the two with a via stack on each and a
+trunk-width path. Each stack ends on Metal4 in its own column, and the
+Metal4 tracks are 0.48 um apart. The stack's Metal4 pads (``Via3_XY`` and
+``Via4_YX``) are 0.20 and 0.21 um wide, and its Metal3 minimum-area patch is
+0.57 um long beside a 0.29 um pad. The following table gives the gaps
+between the metal of two stacks whose columns lie k tracks apart.
+
+=== ======= ============ ============= =================== ===============================================
+k   columns wire to wire wire to a pad Metal3 patch to the path between the stacks
+    (um)    (um)         (um)          other pad (um)
+=== ======= ============ ============= =================== ===============================================
+0   0       one wire     one wire      --                  one straight Metal4 run, if both neighbouring
+                                                           columns are free of other trunk wire
+1   0.48    0.08         0.175         touching            a one-track Metal4 step, or none
+2   0.96    0.56         0.655         0.245               a Metal5 run between the columns, or a grid path
+=== ======= ============ ============= =================== ===============================================
+
+At two tracks (0.96 um) or more between every Metal4 column of the ``A`` pin
+on which a Via1 pad fits and the column of the ``GCLK`` pin, the two stacks
+and a path fit with no offset in y. In R0 and MX the ``A`` pin of
+``sg13g2_buf_16`` holds the columns 10.56 and 11.04 um from the cell's origin
+and the ``GCLK`` pin of ``sg13g2_slgcp_1`` one column at 7.68 um. The clock
+stage does not place root buffers by this rule. In trial 19b it moved 10 of
+74 root buffers by 0.48 to 0.96 um to meet it, and the partition's final
+database still held 9 groups, because the pass then stepped one track beside
+a stack where a supply via or another trunk net closed the straight column.
+The pass's one-track Metal4 step repairs that case instead. The project's
+gate offset check (``make signoff-gate-offset``) measures the rule on the
+clock stage's database and is not among the own checks of ``make signoff``.
+
 The pass writes a line to its stage's log for each group that it leaves,
 with the level, the stage, the net, the pin that the group's Via1 stands on
 and the cause. The run records take their tables of the groups left from

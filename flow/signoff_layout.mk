@@ -99,6 +99,47 @@ signoff-derates:
 # Every check runs, so that one pass shows all that failed
 LAYOUT_CHECKS := signoff-utilization signoff-trunk signoff-tm2 signoff-derates
 
+# ----------------------------------------------------------------------------
+# Clock gate offset
+# ----------------------------------------------------------------------------
+# The column gap between each clock gate's GCLK pin and its root buffer's A
+# pin on the partition's clock-stage database, and its bad input, a copy
+# with one buffer moved onto its gate's column. The clock stage does not
+# place root buffers by this rule, so the check is not among the own checks
+# of make signoff (doc/specification.rst, section 10).
+GATE_CHANNEL_DB ?= $(CHANNEL)/cts.odb
+
+.PHONY: signoff-gate-offset signoff-gate-offset-bad
+
+signoff-gate-offset:
+	@mkdir -p $(LAYOUT_OWN)
+	@( timeout 600 env GATE_DB=$(GATE_CHANNEL_DB) $(LAYOUT_TCL) scripts/signoff/gate_offset.tcl ) \
+	  > $(LAYOUT_OWN)/gate_offset.log 2>&1; status=$$?; \
+	verdict=$$(grep -E '^(PASS|FAIL) gate_offset ' $(LAYOUT_OWN)/gate_offset.log | tail -1); \
+	echo "$${verdict:-FAIL gate_offset: no verdict}"; \
+	case "$$verdict" in "PASS gate_offset "*) [ $$status -eq 0 ] && exit 0;; esac; \
+	echo "gate_offset: exit status $$status, log $(LAYOUT_OWN)/gate_offset.log"; exit 1
+
+signoff-gate-offset-bad:
+	@mkdir -p $(LAYOUT_BAD)
+	@env GATE_SOURCE_DB=$(GATE_CHANNEL_DB) OUT_DB=$(LAYOUT_BAD)/bad_gate_offset.odb \
+	  $(LAYOUT_TCL) scripts/signoff/bad_gate_offset.tcl > $(LAYOUT_BAD)/bad_gate_offset.log 2>&1 \
+	  || { tail -20 $(LAYOUT_BAD)/bad_gate_offset.log; echo "signoff-gate-offset-bad: no bad input"; exit 1; }
+	@for input in bad_gate_offset none; do \
+	  ( timeout 600 env GATE_DB=$(LAYOUT_BAD)/$$input.odb $(LAYOUT_TCL) scripts/signoff/gate_offset.tcl ) \
+	    > $(LAYOUT_BAD)/gate_offset_$$input.log 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^(PASS|FAIL) gate_offset ' $(LAYOUT_BAD)/gate_offset_$$input.log | tail -1); \
+	  case "$$verdict" in "FAIL gate_offset "*) ;; \
+	    *) echo "signoff-gate-offset-bad: $$input.odb gave '$$verdict'"; exit 1;; esac; \
+	  if [ $$status -eq 0 ]; then echo "signoff-gate-offset-bad: $$input.odb failed with exit 0"; exit 1; fi; \
+	done
+	@grep -qE ' 0 tracks .* close$$' $(LAYOUT_BAD)/gate_offset_bad_gate_offset.log \
+	  && grep -qE '[0-9]+ of [0-9]+ pairs closer than 2 Metal4 tracks' $(LAYOUT_BAD)/gate_offset_bad_gate_offset.log \
+	  || { echo "signoff-gate-offset-bad: the moved buffer was not reported"; exit 1; }
+	@grep -q 'none.odb is missing' $(LAYOUT_BAD)/gate_offset_none.log \
+	  || { echo "signoff-gate-offset-bad: the missing database was not reported"; exit 1; }
+	@echo "signoff-gate-offset-bad: gate_offset failed on its bad inputs"
+
 signoff-layout:
 	@failed=""; \
 	for check in $(LAYOUT_CHECKS); do \
