@@ -61,6 +61,49 @@ proc trunk_route_open {round} {
   }
 }
 
+# The antenna repair takes away the wire of a trunk net that it gives a
+# diode, and the router, with no global route in this session, leaves that
+# net open (two top trunk nets in run 19's first start). Such a net gets its
+# wire back without the new diode, and the ECO, which routes after a global
+# route of its own, repairs its antenna.
+proc trunk_route_keep {} {
+  set kept [dict create]
+  foreach net [access_trunk_nets [ord::get_db_block]] {
+    dict set kept [$net getName] [list [access_items [$net getWire]] [lmap iterm [$net getITerms] {[$iterm getInst] getName}]]
+  }
+  return $kept
+}
+
+proc trunk_route_restore {kept} {
+  set block [ord::get_db_block]
+  set restored 0
+  dict for {name entry} $kept {
+    lassign $entry items insts
+    set net [$block findNet $name]
+    set added {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] ni $insts} {
+        lappend added [$iterm getInst]
+      }
+    }
+    if {[$net getWire] ne "NULL" && ![llength $added]} continue
+    foreach inst $added {
+      if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+        error "trunk access: $name gained [[$inst getMaster] getName] [$inst getName] in the antenna repair"
+      }
+      odb::dbInst_destroy $inst
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    odb::dbWire_create $net
+    access_write $net $items FIXED
+    incr restored
+    puts "trunk access: $name restored without [llength $added] antenna diodes, left to the ECO"
+  }
+  return $restored
+}
+
 if {[trunk_access_repair]} {
   trunk_route_around [access_trunk_nets [ord::get_db_block]]
 }
@@ -71,18 +114,14 @@ if {[trunk_access_repair]} {
 if {[check_antennas -report_file $stage_dir/antenna.rpt]} {
   remove_fillers
   for {set round 1} {$round <= 3} {incr round} {
-    set before [trunk_route_pins]
+    set kept [trunk_route_keep]
     repair_antennas -iterations 1 -ratio_margin 30
-    set held {}
-    foreach net [access_trunk_nets [ord::get_db_block]] {
-      if {[dict exists $before [$net getName]] && [dict get $before [$net getName]] == [llength [$net getITerms]]} {
-        lappend held $net
-      }
-    }
+    set restored [trunk_route_restore $kept]
+    set held [access_trunk_nets [ord::get_db_block]]
     trunk_route_around $held
-    puts "trunk access: antenna round $round, [llength $held] trunk nets held"
+    puts "trunk access: antenna round $round, [llength $held] trunk nets held, $restored restored"
     trunk_route_open $round
-    if {[check_antennas -report_file $stage_dir/antenna.rpt] == 0} break
+    if {[check_antennas -report_file $stage_dir/antenna.rpt] == 0 || $restored} break
   }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
