@@ -1025,9 +1025,6 @@ proc access_step {self cols rows a b} {
 # insert into on a long net.
 # A bare stack must be left and reached along Metal4, whose wire then
 # gives its pad the minimum area. Steps that clear a signal wire cost more.
-# Metal4 also steps one track across. A change of column through Via4 and
-# Metal5 leaves the two trunk-width columns 0.08 um apart, which the own
-# metal check rejects, and the search never sees its own path.
 proc access_search {self cols rows sources targets} {
   set ::access_steps [dict create]
   set cost [dict create]
@@ -1091,12 +1088,6 @@ proc access_search {self cols rows sources targets} {
 
     if {$layer == 4} {
       set steps [list [list 4 $i [expr {$j - 1}]] [list 4 $i [expr {$j + 1}]] [list 5 $i $j]]
-      foreach k [list [expr {$i - 1}] [expr {$i + 1}]] {
-        if {$k >= 0 && $k < $column_count
-            && abs([lindex $cols $k] - [lindex $cols $i]) <= [$::access_layer(Metal4) getPitch]} {
-          lappend steps [list 4 $k $j]
-        }
-      }
     } else {
       set steps [list [list 5 [expr {$i - 1}] $j] [list 5 [expr {$i + 1}] $j] [list 4 $i $j]]
     }
@@ -1139,7 +1130,7 @@ proc access_search {self cols rows sources targets} {
 }
 
 # Items of a node path: a segment for each straight run, a via at each
-# change of layer. A turn on one layer ends a segment at the corner.
+# change of layer
 proc access_path_items {cols rows path} {
   set items {}
   set start [lindex $path 0]
@@ -1147,16 +1138,11 @@ proc access_path_items {cols rows path} {
   for {set k 1} {$k <= $count} {incr k} {
     set previous [lindex $path [expr {$k - 1}]]
     set node [expr {$k < $count ? [lindex $path $k] : ""}]
-    if {$node ne "" && [lindex $node 0] == [lindex $start 0]
-        && (([lindex $node 1] == [lindex $start 1] && [lindex $previous 1] == [lindex $start 1])
-            || ([lindex $node 2] == [lindex $start 2] && [lindex $previous 2] == [lindex $start 2]))} continue
+    if {$node ne "" && [lindex $node 0] == [lindex $start 0]} continue
     if {$previous ne $start} {
       lappend items [access_step_item $cols $rows $start $previous]
     }
-    if {$node eq ""} continue
-    if {[lindex $node 0] == [lindex $previous 0]} {
-      set start $previous
-    } else {
+    if {$node ne ""} {
       lappend items [access_step_item $cols $rows $previous $node]
       set start $node
     }
@@ -1193,8 +1179,7 @@ proc access_wire_nodes {items column_index row_index} {
 
 # 1 when every planned shape keeps the layer's spacing to the net's own
 # metal, touches it, or has the gap filled by a third shape, and every
-# planned cut coincides with an own cut or keeps the cut spacing. A shape
-# that lies inside one own shape adds no edge and is passed.
+# planned cut coincides with an own cut or keeps the cut spacing
 proc access_own_clear {plan kept} {
   set others {}
   foreach item [concat $kept $plan] {
@@ -1207,7 +1192,6 @@ proc access_own_clear {plan kept} {
       lassign $shape layer box
       lassign $box x0 y0 x1 y1
       set cut [string match Via* $layer]
-      if {!$cut && [access_enclosed $layer $box $others]} continue
       foreach other $others {
         lassign $other other_layer other_box
         if {$other_layer ne $layer || $other_box eq $box} continue
@@ -1238,19 +1222,6 @@ proc access_own_clear {plan kept} {
   return 1
 }
 
-proc access_enclosed {layer box others} {
-  lassign $box x0 y0 x1 y1
-  foreach other $others {
-    lassign $other other_layer other_box
-    if {$other_layer ne $layer || $other_box eq $box} continue
-    lassign $other_box c0 d0 c1 d1
-    if {$c0 <= $x0 && $d0 <= $y0 && $c1 >= $x1 && $d1 >= $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Takes a shape out of the index, or only its latest entry with LAST
 proc access_drop {owner layer box {last 0}} {
   lassign $box x0 y0 x1 y1
@@ -1279,8 +1250,7 @@ proc access_drop {owner layer box {last 0}} {
 
 # Where the only thing in the way of a stack at POINT is one other trunk
 # net's Metal4 or Metal5 wire, that wire is cut around the point and its
-# two ends joined again on the grid around the stack. Collinear pieces of
-# that wire, split at a via, count as one. The router often
+# two ends joined again on the grid around the stack. The router often
 # runs a trunk across a buffer pin of another trunk net. Returns 1 when
 # the wire has moved.
 proc access_displace {self point via1} {
@@ -1314,53 +1284,17 @@ proc access_displace {self point via1} {
     }
   }
   set blockers [lsort -unique $blockers]
-  if {[llength [lsort -unique [lmap blocker $blockers {lrange $blocker 0 1}]]] != 1} {
+  if {[llength $blockers] != 1} {
     return 0
   }
-  set blocking [lmap blocker $blockers {lindex $blocker 2}]
   lassign [lindex $blockers 0] owner layer box
   set net [[ord::get_db_block] findNet $owner]
   if {$net eq "NULL"} {
     return 0
   }
 
-  # Collinear pieces as one segment
-  set items [access_items [$net getWire]]
-  if {[llength $blocking] > 1} {
-    set joined {}
-    set rest {}
-    foreach item $items {
-      if {[lindex $item 0] eq "seg" && [lindex $item 2] ne "NULL"
-          && [lindex [lindex [access_shapes $item] 0] 1] in $blocking} {
-        lappend joined $item
-      } else {
-        lappend rest $item
-      }
-    }
-    if {[llength $joined] != [llength $blocking]} {
-      return 0
-    }
-    set xs {}
-    set ys {}
-    foreach item $joined {
-      lassign $item kind metal rule x0 y0 extension0 x1 y1
-      lappend xs $x0 $x1
-      lappend ys $y0 $y1
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    if {[lindex $xs 0] == [lindex $xs end]} {
-      set whole [list seg $metal $rule [lindex $xs 0] [lindex $ys 0] -1 [lindex $xs 0] [lindex $ys end] -1]
-    } elseif {[lindex $ys 0] == [lindex $ys end]} {
-      set whole [list seg $metal $rule [lindex $xs 0] [lindex $ys 0] -1 [lindex $xs end] [lindex $ys 0] -1]
-    } else {
-      return 0
-    }
-    set items [concat $rest [list $whole]]
-    set box [lindex [lindex [access_shapes $whole] 0] 1]
-  }
-
   # Cut the wire 2.5 um either side of the point, on the tracks across it
+  set items [access_items [$net getWire]]
   set found -1
   set index 0
   foreach item $items {
@@ -1419,14 +1353,11 @@ proc access_displace {self point via1} {
       lappend held $shape
     }
   }
-  # The nested search resets the blockers that give the reason for a pin
   set ::access_displacing 1
   set apart $::access_apart_only
-  set blockers_noted $::access_blockers
   set outcome [access_maze_group $net $trial [list $middle] [access_pins $net]]
   set ::access_displacing 0
   set ::access_apart_only $apart
-  set ::access_blockers $blockers_noted
   foreach shape $held {
     access_drop $self {*}$shape 1
   }
@@ -1435,9 +1366,7 @@ proc access_displace {self point via1} {
   }
 
   lassign $outcome status result victims
-  foreach shape [lsort -unique [concat $blocking [list $box]]] {
-    access_drop $owner $layer $shape
-  }
+  access_drop $owner $layer $box
   set before [dict create]
   foreach item $items {
     dict set before $item 1
