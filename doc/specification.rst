@@ -719,7 +719,7 @@ k   columns wire to wire wire to a pad Metal3 patch to the path between the stac
 === ======= ============ ============= =================== ===============================================
 0   0       one wire     one wire      --                  one straight Metal4 run, if both neighbouring
                                                            columns are free of other trunk wire
-1   0.48    0.08         0.175         touching            a one-track Metal4 step, or none
+1   0.48    0.08         0.175         touching            none, below the own spacing of 0.24 um
 2   0.96    0.56         0.655         0.245               a Metal5 run between the columns, or a grid path
 === ======= ============ ============= =================== ===============================================
 
@@ -732,8 +732,7 @@ stage does not place root buffers by this rule. In trial 19b it moved 10 of
 74 root buffers by 0.48 to 0.96 um to meet it, and the partition's final
 database still held 9 groups, because the pass then stepped one track beside
 a stack where a supply via or another trunk net closed the straight column.
-The pass's one-track Metal4 step repairs that case instead. The project's
-gate offset check (``make signoff-gate-offset``) measures the rule on the
+The project's gate offset check (``make signoff-gate-offset``) measures the rule on the
 clock stage's database and is not among the own checks of ``make signoff``.
 
 The pass writes a line to its stage's log for each group that it leaves,
