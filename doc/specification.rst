@@ -682,7 +682,11 @@ the cell's own metal. Where the only thing in the way of a stack is another
 trunk net's wire, that wire is cut 2.5 um either side of the pin and joined
 again around the stack. The signal nets in the way (about 800 per pass) are
 routed again, then antennas are checked and repaired with diodes, and the
-router runs again until it reports no violation. During each of those
+router runs again until it reports no violation. A trunk net whose wire the
+antenna repair takes away, because it gets a diode or a jumper, has no route
+guide in that session and would stay open, so it gets its wire back without
+the new diode and its antenna is left to the ECO, and a trunk net still
+without wire stops the stage. During each of those
 routes every trunk wire is fixed and covered by an obstruction of its true
 shape grown by 0.21 um, because the router reads a stored wire at the
 layer's default width and would otherwise keep only the minimum spacing from
