@@ -7,10 +7,13 @@ Enping-SCP integration notes
 
 Enping-SCP is handed to chip integration as the routed top ``enping_scp``,
 3,331 x 2,340 um, with its four instances of the hardened partition
-``scp_channel``. This is release 1.1 (commit ``1858c4d``), built by run 18,
+``scp_channel``. This is release 1.2 (commit ``33d0af4``), built by run 19,
 one ``make signoff`` from a clean checkout that gave ``SIGNOFF PASS`` at both
 levels, and ``signoff run --release`` passed at both levels on its build.
-Release 1.0 (commit ``a1e8c4a``, run 16) is the one before. The block is not
+Releases 1.1 (commit ``1858c4d``, run 18) and 1.0 (commit ``a1e8c4a``, run
+16) are the ones before. From release 1.2 the partition's abstract leaves
+its Metal5 obstruction out within 0.63 um of the ``clk_core`` pin, so that
+the top's trunk reaches the pin at the trunk width. The block is not
 signed off, because the project's own trunk check still misses (section
 11). Figures in these notes are those of run 11 unless a run is named.
 
@@ -411,11 +414,11 @@ levels, and are estimates to that extent:
 * The power and the IR drops of section 3 are at the typical corner, with
   each partition as a power model at the top (run 16).
 * The top's sign-off timing, setup +0.132 ns and hold +0.049 ns, times the
-  partitions by their timing models (run 18). Flat timing over both
+  partitions by their timing models (run 19). Flat timing over both
   layouts, setup +0.153 ns and hold +0.028 ns in every mode and corner, is
   the figure that holds (section 11).
 * The top's DRC and LVS treat the partition as a black box, whose own DRC
-  and LVS passed (run 18).
+  and LVS passed (run 19).
 
 At the fast corner the SRAM timing comes from the kit's -55 C view and the
 cells' from the -40 C one. No figure rests on a typical-only SRAM model,
@@ -430,31 +433,29 @@ given in the following table.
 =================== ==========================================================================
 item                figure and cause
 =================== ==========================================================================
-clock trunk rule    0.07 mm of 45.0 mm of trunk wire in the partition and 0.11 mm of 69.0 mm
-                    at the top in release 1.1 (run 18; release 1.0: 1.30 mm and 4.77 mm),
-                    where no via stack and path fit at a pin, on three delay-chain nets
-                    at the top, at minimum width into three partition clock pins, and
-                    on one net that the top's second ECO round made for a pad buffer
-                    ahead of ``u_channel1/clk_core`` without the trunk rule (run 18
-                    record).
+clock trunk rule    66.1 um of 45.0 mm of trunk wire in the partition and 73.6 um of 69.0 mm
+                    at the top in release 1.2 (run 19; release 1.1: 66.1 um and 110.8 um,
+                    release 1.0: 1.30 mm and 4.77 mm), where no via stack and path fit at
+                    a pin (9 groups in the partition, 7 at the top) and on three
+                    delay-chain nets at the top (run 19 record, by net and cause).
 status budget       Both levels' SDC give the status outputs 3.57 ns from commit
                     ``ac42e3c`` on, half the period as the specification derives it, in
                     place of 3.5 ns. At 3.57 ns run 16's final databases keep 1.465 ns
                     of setup slack at the top (``status_overflow[3]``) and 2.475 ns in
                     the partition, at the slow corner in ``func``. Release 1.0's
-                    hand-off SDC carries 3.5 ns, release 1.1's 3.57 ns; run 18 signed
-                    off both levels with it.
+                    hand-off SDC carries 3.5 ns, releases 1.1 and 1.2 3.57 ns; runs 18
+                    and 19 signed off both levels with it.
 strap drop          Fed only at the strap ends, the top drops 0.588% on ``VDD`` and
                     0.781% on ``VSS`` (run 16, section 3.2), within its 1%.
 =================== ==========================================================================
 
 Flat timing, which missed in run 11, passes in every mode and corner on the
-layouts of run 18 (setup +0.153 ns, hold +0.028 ns), and the flat
-``clk_core`` skew is 0.575 ns at the slow corner (insertion 4.320 ns). The
+layouts of run 19 (setup +0.153 ns, hold +0.028 ns), and the flat
+``clk_core`` skew is 0.581 ns at the slow corner (insertion 4.325 ns). The
 top's timing model, written on the flat design of both levels (section
 1.4), agrees with flat timing within the specification's 0.05 ns at both
 corners: within 0.024 ns at the slow corner and 0.018 ns at the fast one on
-run 18's layouts. The figures that follow were measured on run 13's
+run 19's layouts. The figures that follow were measured on run 13's
 layouts. At the check's seven ports and 16 more of the same classes, the
 inputs' setup and hold constraints are within 0.022 ns of flat. Every
 output compared, the top's own ``status_crc_error`` among them, arrives

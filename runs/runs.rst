@@ -91,6 +91,11 @@ run level                      stage reached  WNS ns  TNS ns  hold ns overflow  
 18  enping_scp                 routed         -0.020  -0.03   -0.052  --         0     --
 18  enping_scp                 ECO, round 1   +0.085  0.00    -0.005  --         0     --
 18  enping_scp                 ECO, round 2   +0.087  0.00    +0.049  --         0     550,977
+19  scp_channel, stubs, M1     ECO            +0.034  0.00    +0.038  0          0     497,726
+19  enping_scp, stubs, M1      global route   -0.059  -0.44   -0.014  0          --    547,795
+19  enping_scp                 routed         -0.020  -0.03   -0.052  --         0     --
+19  enping_scp                 ECO, round 1   +0.085  0.00    -0.005  --         0     --
+19  enping_scp                 ECO, round 2   +0.087  0.00    +0.049  --         0     550,977
 === ========================== ============== ======= ======= ======= ========== ===== =============
 
 Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
@@ -101,9 +106,13 @@ Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
 ``12_closure.rst``, ``12_trunk_rule.rst``, ``13_clean_signoff.rst``,
 ``13_worst_paths.rst``, ``14_clean_signoff.rst``, ``14_worst_paths.rst``,
 ``15_clean_signoff.rst``, ``16_clean_signoff.rst``, ``16_worst_paths.rst``,
-``17_clean_signoff.rst``, ``17_worst_paths.rst``, ``18_clean_signoff.rst``
-and ``18_worst_paths.rst``. Run 18 is the clean run of release 1.1, with
-the ECO's hold margin at 0.05 ns. In run 17 the trunk
+``17_clean_signoff.rst``, ``17_worst_paths.rst``, ``18_clean_signoff.rst``,
+``18_worst_paths.rst``, ``19_clean_signoff.rst`` and ``19_worst_paths.rst``.
+Run 19 is the clean run of release 1.2, with the partition clock pins
+reached at the trunk width and the random-start reset runs inside ``make
+signoff``; its overflow is from a rerun of the global router on each
+level's route-stage database (run 19 record). Run 18 is the clean run of
+release 1.1, with the ECO's hold margin at 0.05 ns. In run 17 the trunk
 pass runs at both levels after detailed routing and after each ECO round;
 its ECO rows are before the pass, and the top's hold missed at sign-off
 after its last pass (run 17 record). Runs 16a and 16b rebuilt the top
@@ -116,7 +125,7 @@ placement with the gates moved and two delay buffers trimmed. In run 09 the part
 that was stopped (synthesis without clock gates on the ``fft_tready``
 enables), and the top's global route stopped with seven overflowed cells. The pictures
 ``scp_channel_placed.png`` and ``enping_scp_placed.png`` are from runs 03 and 11. ``scp_channel_routed.png``
-and ``enping_scp_routed.png`` are from run 18, made by
+and ``enping_scp_routed.png`` are from run 19, made by
 ``flow/lib/image.tcl`` on each level's final database (as ``make
 routed-image-scp_channel routed-image-enping_scp`` runs it) and reduced to
 1,200 pixels and 64 colours with ``convert -resize 1200x -colors 64``. The placement at 2,380 x 560 um in run 07 uses

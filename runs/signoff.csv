@@ -9,8 +9,8 @@ enping_scp,hold_slack_ns,0.049331
 enping_scp,max_delays_ns,47.14
 enping_scp,multicycles,3
 enping_scp,period_ns,7.14
-enping_scp,power_mw,210.381
-enping_scp,setup_slack_ns,0.131812
+enping_scp,power_mw,210.38
+enping_scp,setup_slack_ns,0.131833
 enping_scp,synth_cells,27491
 enping_scp,timed_endpoints,33189
 enping_scp,wire_length_um,1.72977e+06

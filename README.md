@@ -12,15 +12,16 @@ the hardened partition `scp_channel`. There are ten 256x32 two-port SRAMs.
 
 ![Routed top](runs/enping_scp_routed.png)
 
-Release 1.1 is commit `1858c4d`, built by run 18: one `make signoff`
+Release 1.2 is commit `33d0af4`, built by run 19: one `make signoff`
 from a clean checkout with an empty build folder gave `SIGNOFF PASS` at both
-levels, `signoff run --release` passed at both levels on its build, and
-`make handoff` wrote the views. The design is **not signed off**: the
-project's own clock trunk check still fails, and that miss stands in
-`signoff/pending` after four attempts. Release 1.1 runs a trunk pass at both
-levels and cuts the trunk wire off Metal4 and Metal5 from 1.30 mm to 0.07
-mm in the partition and from 4.77 mm to 0.11 mm at the top (release 1.0,
-run 16). See the sections on both releases below and the run 18 record.
+levels, with the random-start reset runs inside it, `signoff run --release`
+passed at both levels on its build, and `make handoff` wrote the views. The
+design is **not signed off**: the project's own clock trunk check still
+fails, and that miss stands in `signoff/pending` after five attempts.
+Release 1.2 leaves 66.1 um of the partition's 45.0 mm of trunk and 73.6 um
+of the top's 69.0 mm off Metal4 and Metal5 (release 1.1: 66.1 um and 110.8
+um, release 1.0: 1.30 mm and 4.77 mm). See the sections on the three
+releases below and the run 19 record.
 
 The RTL is frozen at commit `da7c484` (the segment-buffer fix). Later RTL
 changes need a reason from a report, a review or a failing test. The outlines
@@ -33,27 +34,27 @@ measured figure and the run that gave it. Run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, partition | 7.14 ns | sign-off setup +0.113 ns, hold +0.028 ns (`SIGNOFF PASS scp_channel`) | run 18 |
-| clk_core period, top | 7.14 ns | sign-off setup +0.132 ns, hold +0.049 ns (`SIGNOFF PASS enping_scp`) | run 18 |
-| Sustained throughput per channel | 140 MS/s | 140.06 MS/s | bench `+test=workload`, run 18 |
-| Partition utilization | 53% | 52.77% routed | run 18 |
-| Channels between partitions | at most 30 um | 20 um | run 18 |
-| Band between the partition SRAMs | no overflow | 62.6% of the free sites in the final database, fill excluded, and 57.9% of the band's area (44.8% placed in run 06). The partition's global-route overflow was last reported in run 12, none | runs 16 and 17, overflow run 12 |
-| Correction latency | 48 cycles | at most 46, checked by an RTL assertion in every bench run | bench, run 18 |
-| Clock skew over all clk_core registers, flat | 0.6 ns | 0.575 ns at the slow corner, 0.352 typical, 0.287 fast | run 18 |
-| Insertion at the top | 5.1 ns | 4.320 ns flat at the slow corner | run 18 |
-| Flat timing over both levels | no negative slack | setup +0.153 ns, hold +0.028 ns, every mode and corner | run 18 |
-| Top's timing model against flat timing | 0.05 ns | within 0.024 ns at the slow corner and 0.018 ns at the fast one, the model written on the flat design of both levels | run 18 |
-| Four-state reset simulation | no unknown control output | passes on the final netlists | run 18 |
-| Clock pin slew at the typical corner | 150 ps | 134.1 ps (partition), 71.9 ps (top) at sign-off | run 18 |
-| Clock-tree pin slew | 0.4 ns | 0.36 ns flat at the slow corner | run 18 |
-| Clock trunk rule | all trunk length | 0.07 mm of 45.0 mm (partition) and 0.11 mm of 69.0 mm (top) off Metal4 and Metal5 or below the trunk width in the final databases (not met) | run 18 |
-| Static IR drop, partition | 2% of 1.08 V | 0.063% (0.76 mV) VDD, 0.052% VSS, ideal supplies on its 144 VSS and 141 VDD TopMetal1 pin shapes | run 18 |
-| Static IR drop, top | 1% of 1.08 V | 0.110% (1.31 mV) VDD, 0.084% VSS, ideal supplies on its 96 VSS and 93 VDD TopMetal2 pin shapes | run 18 |
-| DRC and LVS | clean | both levels clean, the top with the partition as a black box that passed its own | run 18 |
+| clk_core period, partition | 7.14 ns | sign-off setup +0.113 ns, hold +0.028 ns (`SIGNOFF PASS scp_channel`) | run 19 |
+| clk_core period, top | 7.14 ns | sign-off setup +0.132 ns, hold +0.049 ns (`SIGNOFF PASS enping_scp`) | run 19 |
+| Sustained throughput per channel | 140 MS/s | 140.06 MS/s | bench `+test=workload`, run 19 |
+| Partition utilization | 53% | 52.77% routed | run 19 |
+| Channels between partitions | at most 30 um | 20 um | run 19 |
+| Band between the partition SRAMs | no overflow | 62.7% of the free sites in the final database, fill excluded, and 58.0% of the band's area (44.8% placed in run 06). No global-route overflow at either level, from a rerun of the global router on the route stage's databases | run 19 |
+| Correction latency | 48 cycles | at most 46, checked by an RTL assertion in every bench run | bench, run 19 |
+| Clock skew over all clk_core registers, flat | 0.6 ns | 0.581 ns at the slow corner, 0.352 typical, 0.287 fast | run 19 |
+| Insertion at the top | 5.1 ns | 4.325 ns flat at the slow corner | run 19 |
+| Flat timing over both levels | no negative slack | setup +0.153 ns, hold +0.028 ns, every mode and corner | run 19 |
+| Top's timing model against flat timing | 0.05 ns | within 0.024 ns at the slow corner and 0.018 ns at the fast one, the model written on the flat design of both levels | run 19 |
+| Four-state reset simulation | no unknown control output | passes on the final netlists | run 19 |
+| Clock pin slew at the typical corner | 150 ps | 134.1 ps (partition), 71.9 ps (top) at sign-off | run 19 |
+| Clock-tree pin slew | 0.4 ns | 0.36 ns flat at the slow corner | run 19 |
+| Clock trunk rule | all trunk length | 66.1 um of 45.0 mm (partition) and 73.6 um of 69.0 mm (top) off Metal4 and Metal5 in the final databases, none below the trunk width (not met) | run 19 |
+| Static IR drop, partition | 2% of 1.08 V | 0.063% (0.76 mV) VDD, 0.052% VSS, ideal supplies on its 144 VSS and 141 VDD TopMetal1 pin shapes | run 19 |
+| Static IR drop, top | 1% of 1.08 V | 0.110% (1.31 mV) VDD, 0.084% VSS, ideal supplies on its 96 VSS and 93 VDD TopMetal2 pin shapes | run 19 |
+| DRC and LVS | clean | both levels clean, the top with the partition as a black box that passed its own | run 19 |
 | Scan | full scan, chains by clock | 810, 811, 810, 811 in each partition, top 848, 849, 848, 849 (clk_core) and 32 (clk_laser); shift simulation passes on every chain | run 18 |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels, with seven reasoned exclusions at each | run 18 |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20, partition 29 of 30 and 19 of 20; every survivor has a reason in doc/verification.rst | run 18 |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20, partition 29 of 30 and 19 of 20; every survivor has a reason in doc/verification.rst | run 19 |
 | Partition size | about 17,000 cells | 23,911 synthesized, 30,930 placed after the ECO | run 18 |
 | Top size | about 14,000 cells | 27,491 synthesized, 36,052 placed after the ECO | run 18 |
 
@@ -78,7 +79,7 @@ targets:
 
 | target | result |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, the random-start reset runs of both levels, then the project's own checks |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make synth` | synthesized netlists of both levels, with cells per unit |
 | `make route-scp_channel` | partition through detailed routing |
@@ -86,7 +87,8 @@ targets:
 | `make route-enping_scp eco-enping_scp gds-enping_scp` | routed top with the four partition instances, its closure repairs and GDS |
 | `make early` | `signoff run --early` on both levels |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, after `make signoff` |
-| `make signoff-reset-start` | the six random-start reset runs of `reset_start_tb` on both levels' final netlists, after `make signoff` |
+| `make signoff-reset-start` | the six random-start reset runs of `reset_start_tb` on both levels' final netlists, as `make signoff` runs them |
+| `make signoff-gate-offset` | the column gap between each clock gate and its root buffer on the partition's clock-stage database (not part of `make signoff`) |
 
 Each level's flow ends in a scripted closure stage on the routed database
 (`flow/lib/eco.tcl`, `make eco-<level>`). It reads the routed parasitics;
@@ -143,16 +145,61 @@ off.
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run table, run records, recorded sign-off figures and layout pictures |
 
-## After release 1.1
+## Release 1.2
+
+Release 1.2 is commit `33d0af4`, on the figures of run 19 (the run 19
+record in `runs/`): `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of that commit with an empty build folder, at the pinned thread
+counts, 2 h 17 min. Both levels gave `SIGNOFF PASS`, the six random-start
+reset runs passed at both levels inside `make signoff`, every project check
+passed except the clock trunk rule, `signoff run signoff/LEVEL.toml
+--release` passed at both levels on the same build (30 and 31 checks), and
+`make handoff` wrote the 32 views with their checksums. `runs/signoff.csv`
+holds run 19's figures, written by that run's `--record`.
+
+Changed since release 1.1:
 
 * The top's ECO gives the nets into the partitions' clock pins the trunk
-  rule after its edits, as the clock and route stages do. In release 1.1
-  the second ECO round's pad buffer ahead of `u_channel1/clk_core` drove a
-  net without it (32.3 um on Metal2 and Metal3). Trial 18b in the run 18
-  record reran that round with the change on run 18's build: the net is on
-  the trunk layers and width but for the 1.32 um stub into the pin, and the
-  top's trunk figure falls from 0.11 mm to 0.08 mm. It has not run in a
-  clean `make signoff`.
+  rule after its edits, so the pad buffer that its second round puts ahead
+  of `u_channel1/clk_core` drives a trunk net.
+* The partition's abstract cuts its Metal5 obstruction back by 0.63 um
+  around `clk_core`, and the trunk pass lays the router's minimum-width
+  stubs into the partitions' clock pins again at the trunk width.
+* The trunk pass writes a line to its stage's log for each group that it
+  leaves, and `scripts/analysis/trunk_left.py` makes the run record's
+  tables from those lines.
+* A trunk net whose wire the route stage's antenna repair takes away gets
+  it back, and a trunk net left without wire stops the stage.
+* `make signoff` runs the random-start reset runs of both levels and their
+  bad input, so they count at a release (doc/verification.rst, miss M1
+  closed).
+* The specification's section 10 gives the smallest column gap between a
+  clock gate's output and its root buffer's input, and `make
+  signoff-gate-offset` checks it on the clock stage's database. The clock
+  stage does not place root buffers by it (trial 19b gained nothing), so
+  that check is not among the own checks of `make signoff`.
+
+Open, and the reason why the design is **not signed off**:
+
+* The clock trunk rule, a row of `signoff/pending` after five attempts:
+  66.1 um of 45.0 mm in the partition and 73.6 um of 69.0 mm at the top
+  (run 19; run 18: 66.1 um and 110.8 um) are off Metal4 and Metal5. No
+  ECO wire and no minimum-width wire is left. What is left are 9 groups in
+  the partition and 10 at the top where the pass found no stack and path:
+  clock gate outputs joined by a Metal2 jog to their root buffer, paths
+  that would pass the net's own metal within the trunk spacing, pins where
+  another trunk net's wire passes, and three nets of one top delay chain
+  (run 19 record, by net and cause). Tried for this release and left out
+  (run 19 record, trials 19b to 19d): root buffers two Metal4 tracks from
+  their clock gate, which gained nothing; the top's delay chain in one
+  row, which cleared the chain's groups at the route stage but met the
+  antenna fault below; and a one-track Metal4 step in the pass's search,
+  which gained nothing in the flow.
+* A weakness found on the way: when the route stage's antenna repair gives
+  a trunk net a diode, the net now keeps its wire and its antenna goes to
+  the ECO, but the ECO's `repair_antennas` stopped with a signal 11 on
+  such a database (trial 19e). Run 19 gave no trunk net a diode, so that
+  path has never completed.
 
 ## Release 1.1
 
