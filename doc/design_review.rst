@@ -8,7 +8,10 @@ Enping-SCP design review of the plan
 The architecture plan was reviewed against the requirements before design
 work started, by reviewers who had no part in the plan and were given only the
 requirements and the plan. Each finding below was shown with a failing case.
-A second review of the plan followed and added the rows S1 to S5. The plan and
+A second review of the plan followed and added the rows S1 to S5. The
+planned clock trees of both levels (specification sections 10.1 to 10.4)
+changed the architecture and were reviewed the same way before the flow
+followed them, which added the rows C1 to C8. The plan and
 this specification were changed as stated, and each row names the test or run
 that covers it.
 
@@ -148,3 +151,76 @@ each review.
      - The core ends an active sweep when its copy of ``rst_laser_n`` asserts
        (section 2.4).
      - Bench run ``laser_reset``.
+   * - C1
+     - The trunk rule counted only nets whose loads are all buffers or
+       inverters, so the partition's root spine (three RTL gates among its
+       loads), the taps that feed clock gates and every spine with a delay
+       cell at a register tap could route at minimum width on any layer and
+       still pass the trunk check.
+     - high
+     - A trunk net is every clock net whose loads are all clock buffers,
+       inverters, delay cells, clock gates or partition clock pins. Only
+       nets that reach register or SRAM clock pins are leaf nets
+       (section 10.5). The double-width rule, the trunk pass and the trunk
+       check use that definition.
+     - The project's trunk rule check on every routed database of both
+       levels. Clock stage of trial 20a: 292 nets on the rule against 207
+       under the old definition.
+   * - C2
+     - Section 8 gave the partition's clock pin 0.64 ns of slew from its
+       ``sg13g2_buf_2`` model, over the 0.4 ns clock limit, and a top
+       delivery of 0.09 ns from a leaf buffer that no longer exists.
+     - high
+     - The pin's only load is now the root buffer 5 um away, and the top
+       drives each pin from a buffer of its own. Section 8 was rewritten and
+       the pin rows of section 10.3 are taken from the runs.
+     - Sign-off's slew check at both levels and the project's clock tree
+       check, which reads the slew at every clock tree pin at each corner.
+   * - C3
+     - SRAM clock pins joined a leaf net after the trees were built, and a
+       fanout tree fills its leaves to eight, so a leaf got nine or ten
+       loads.
+     - high
+     - SRAM clock pins are sinks of the trees from the start, grouped and
+       sized with the flip-flops beside them (sections 10.1.1 and 10.1.2).
+     - Sign-off's fanout check. Clock stage of trial 20a at both levels:
+       no clock net over eight loads.
+   * - C4
+     - The budget left out the derates on clock paths that two registers
+       do not share, 0.29 ns between the top and a partition and 0.21 ns
+       between two RTL domains of a partition.
+     - medium
+     - The budget states them (section 10.3). They are smaller than in
+       release 1.2, where 4.0 ns was unshared between the levels. The hold
+       repair pads the paths.
+     - Setup and hold at sign-off and flat timing in the release run, and
+       the hold cell counts of its record.
+   * - C5
+     - The balance is set at the slow corner only, and delay cells scale
+       differently from buffers between corners.
+     - medium
+     - The spread at the fast corner is measured and stated (section 10.2),
+       0.075 ns against 0.218 ns at the slow corner in trial 20a.
+     - The project's clock tree check, which measures the flat skew at the
+       slow, typical and fast corners.
+   * - C6
+     - The spine length was bounded by the driver's slew alone, and the
+       root spine, driven from the pin end, had no stated length.
+     - medium
+     - The far-end delay and slew of the longest spine and of the root
+       spine are given (section 10.1), 0.17 and 0.15 ns.
+     - The project's clock tree check of the slew at every clock tree pin.
+   * - C7
+     - After the clock stage nothing held a partition to its 0.30 ns share
+       of the skew budget, while the ECO's window stayed at 0.45 ns.
+     - medium
+     - The ECO's window is 0.30 ns in the partition and 0.37 ns flat at the
+       top (section 10.3).
+     - The project's clock tree check of the flat skew.
+   * - C8
+     - The top column of the budget summed to 0.76 ns, not 0.77 ns; the
+       slew bound gave 415 fF for 435 fF; the top's gate taps and the place
+       of register tap delay cells were not stated.
+     - low
+     - Corrected in sections 10.1 to 10.4.
+     - None beyond the text.

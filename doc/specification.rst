@@ -501,10 +501,11 @@ pipeline registers.
   applied. ``scan_en`` drives the test enable of every clock gate.
 
 The partition is timed alone with the same ``sg13g2_buf_2`` driver on
-``clk_core`` as on every port, which gives its root net 0.64 ns of slew at the
-slow corner. The top delivers about 0.09 ns at the pin from a leaf buffer
-(run 11), so the partition's model of its clock pin is the harsher one. The
-pin's slew moves only the common part of the partition's tree, which clock
+``clk_core`` as on every port. The pin's only load is the root buffer 5 um
+away, so the model gives the pin a small slew, as does the top's pin buffer
+(section 10.1.2). The model's delay counts into the partition's insertion
+and into its timing views' clock tree paths, but not into the flat design,
+which the top's balance allows for. The pin's slew moves only the common part of the partition's tree, which clock
 reconvergence pessimism removal takes out of internal paths, and the
 partition's insertion, from which its port budgets count. The latency spread
 between the four partitions and the top's registers is the top's to hold
@@ -634,22 +635,199 @@ clk_core    clk_core    7.14 ns           40 ns      from the ADC sample clock
 clk_laser   clk_laser   20 ns             40 ns      asynchronous to clk_core
 =========== =========== ================= ========== ===============================
 
-The ``clk_core`` root lies near its pin at the middle of the west edge. A top
-trunk feeds the four partition clock pins, which lie on the partitions' west
-edges in the band between their SRAMs, and the top's own tree. Clock nets
-above the leaf buffers are routed on Metal4 and Metal5 only, at twice the
-minimum width and spacing. Inside a partition the trunk runs east along the
-band, mainly on Metal5. The insertion budget is 3.0 ns inside a partition and
-2.1 ns at the top, within the limit of 5.1 ns, and the skew over all
-``clk_core`` registers of both levels, measured flat, is at most 0.6 ns. SRAM
-clock pins hang on the register tree, on a leaf net that drives flip-flops.
-A net that feeds a nested clock gate sits higher in the tree and would clock
-the SRAM about 0.5 ns early. ``clk_laser`` has its own small tree in
-the top column.
+Clock nets above the leaf buffers are routed on Metal4 and Metal5 only, at
+twice the minimum width and spacing. The insertion limit is 5.1 ns, and the
+skew over all ``clk_core`` registers and SRAM clock pins of both levels,
+measured flat, is at most 0.6 ns. ``clk_laser`` has its own small tree in the
+top column.
+
+10.1 Clock structure
+--------------------
+
+Both levels build their trees by script from the floorplan, with the same
+three elements. A spine is one double-width net driven by one
+``sg13g2_buf_16``, whose loads are tap buffers. A tap is an ``sg13g2_buf_16``
+on the spine at the middle of an equal segment of the spine's sinks. Below a
+tap, and below the root buffer of every clock gate, a fanout tree reaches the
+sinks. The tree builder of the flow is not used.
+
+A fanout tree cuts its sinks along the longer side of their box into
+ceil(n / 8) groups of at most eight, which is the kit's fanout limit, and
+drives each group from a buffer at the group's mean place. Those buffers are
+the sinks of the next level up, until the driver itself takes at most eight.
+Every sink of one tree therefore sits at the same depth, ceil(log8 n) - 1
+levels below the driver, so three levels for the 560 registers of the
+Hilbert filter's largest gate. A tree buffer is an ``sg13g2_buf_8`` when the
+group's estimated load is at most 60 fF and an ``sg13g2_buf_16`` above. The
+estimate counts the pins and 0.17 fF/um of Metal4 from the group's mean
+place to each sink. An ``sg13g2_buf_8`` at 60 fF gives about 0.05 ns of slew
+at the slow corner.
+
+A spine needs no repeater in either level. Driven by an ``sg13g2_buf_16`` at
+the slow corner, a net's slew rises about 0.41 ps per fF from 0.030 ns at
+20.6 fF (0.105 ns at 203.8 fF on run 19's top register tree). A double-width
+Metal5 wire has 0.342 ohm/um and about 0.09 fF/um (a 1,728 um trunk net of
+run 19 read 162 fF with one 15.9 fF pin). With the spine's slew held to
+0.2 ns at the driver, half the clock limit, the net may carry 435 fF, so with
+eight taps (127 fF) the spine may be about 3,400 um long. The far end adds
+the wire's own delay. The longest spine, that of ``u_channel_gate``, spans
+2,285 um and is driven from its middle, so the wire adds about 0.03 ns of
+delay and 0.17 ns of slew at its ends. The root spine is driven from the
+pin, and its far end is the RTL gate farthest east, 1,541 um away in trial
+20a, where the same estimate gives 0.06 ns and 0.15 ns.
+
+10.1.1 Partition
+~~~~~~~~~~~~~~~~
+
+The partition's registers sit behind at most two gates. The three RTL gates
+(``u_resampler_gate``, ``u_channel_gate`` and ``u_pipeline_gate``) take
+``clk_core`` itself, and synthesis gives every enable group of four or more
+registers inside their domains a gate of its own (73 in all). A synthesized
+gate clocks registers only, and the clock stage stops if one drives anything
+else, so no branch holds a third gate.
+
+The structure is listed in the following table, from the pin to the
+registers.
+
+======================== ======================================================================
+element                  place and loads
+======================== ======================================================================
+root buffer              at the pin, on the band's middle row
+root spine               east along the band to the three RTL gates and two register taps of
+                         the 106 ungated registers (the input stage)
+RTL gate                 on the band at the middle of its domain's span, on a row of its own
+                         two rows from the next spine, with its spine's driver abutting it
+gate spine               east and west from that driver over the domain's span, with
+                         ceil(g / 8) gate taps and ceil(r / 64) register taps (at most half
+                         the spine's eight loads) for g gates and r registers
+synthesized gate         at the mean place of its registers, with its tree's root buffer
+                         abutting it
+SRAM clock pins          sinks of ``u_channel_gate``'s register taps, grouped with the
+                         flip-flops beside them by the fanout trees
+======================== ======================================================================
+
+10.1.2 Top
+~~~~~~~~~~
+
+The top has no RTL gate. Its 56 synthesized gates each stand at the mean
+place of their registers with the root buffer of their tree abutting, as in
+the partition. Every gate's root buffer is an ``sg13g2_buf_16``. The root buffer stands at the west port and drives two
+spines. The partition spine runs north and south along the column's east edge,
+from a driver at the pins' mean height (1,169 um, 1 um from the port's). It
+ends on a buffer level with each pin, on the first free sites west of the
+placement blockage over the partitions and their 30 um channel, about 43 um
+from the pin. The four pins are therefore reached over equal paths except for
+the spine wire itself (290 um to the inner pins and 870 um to the outer
+ones). The
+register spine runs along the middle of the west column, north and south of
+a driver at the port's height, with four register taps and four gate taps.
+The 56 gates give each gate tap 14, so their trees hold one level. The two
+SRAMs' clock pins are sinks of the register taps.
+
+``clk_laser`` has a root buffer at its north port and one tap each for its
+two gates and its 18 registers.
+
+10.2 Balance
+------------
+
+Registers behind fewer gates arrive earlier: the partition's ungated input
+stage about 1.1 ns before the gated pipeline, the RTL gates' own registers
+0.4 to 0.8 ns, and small gated groups up to 0.45 ns. After the trees are
+built, each register tap and each synthesized gate whose registers start
+more than 0.10 ns before the level's latest arrival at the slow corner gets
+delay cells in series at its input, at most six. Each cell is chosen from
+``sg13g2_dlygate4sd3_1`` (about 0.57 ns), ``sg13g2_dlygate4sd1_1`` (0.20 to
+0.22 ns) and ``sg13g2_buf_8`` (0.10 to 0.12 ns) by timing it in the session
+on placement estimates, as the one that reaches the need with the least
+excess, or else the largest that keeps the group at or below the latest
+arrival. Delay only moves a group later, so the insertion does not rise.
+The cells are placed at the pin that they delay, so a register tap's cells
+stand at the tap on its spine.
+
+Delay cells and buffers scale differently between corners, and the window
+is set at the slow corner only. In trial 20a the partition's registers
+spread over 0.218 ns at the slow corner and 0.075 ns at the fast one after
+the clock stage's repairs, so the fast corner keeps a smaller spread.
+
+The top balances its own taps and gates the same way. It then centres its
+registers on the partitions' registers. Their window is the arrival at the
+partition pins plus the min and max clock tree path of the partition's slow
+timing model, less the model's offset against the flat design
+(``partition_model_offset``). The top's registers get delay cells ahead of
+the register spine's driver for the difference between the two windows'
+middles.
+
+10.3 Insertion and skew budget
+------------------------------
+
+The insertion budget at the slow corner by segment of the latest path is
+given in the following table, from the clock stage of trial 20a on placement
+estimates. The partition figures start at its pin and the top's at its port.
+
+=================================== ========= ====================================
+segment                             partition top (to the partition pins)
+=================================== ========= ====================================
+pin or port model                   0.04      0.29
+root buffer and its spine           0.13      0.15
+RTL gate                            0.30      --
+spine driver                        0.16      0.20
+tap                                 0.13      0.12 (pin buffer)
+synthesized gate                    0.19      --
+gate root buffer                    0.15      --
+fanout tree, three levels           0.39      --
+total                               1.49      0.76
+=================================== ========= ====================================
+
+Flat, the latest register arrives at the partition pin's 0.76 ns plus the
+partition's 1.45 ns from its pin, so about 2.2 ns at the clock stage and
+within 3.0 ns with 0.8 ns left for routing and the ECO. The top's registers
+reach their own latest at about 1.9 ns on their own trees and are delayed
+onto the partitions' window.
+
+At the clock stage each level's groups lie within the 0.10 ns window and
+each group's registers within about 0.05 ns. Routing and repair spread them
+further, and the ECO holds them again by delay (section 10.7): each partition
+to 0.30 ns of its latest arrival, and the flat design to 0.37 ns, 0.08 ns
+inside the target of 0.45 ns for the difference between the flow's
+extraction and sign-off's. The budget for the flat skew is therefore
+0.30 ns within a partition and 0.02 ns between the partition pins, with the
+top's registers inside the partitions' window, against the limit of 0.6 ns.
+
+Clock paths that two registers do not share take the derates late at one
+end and early at the other, 0.163 ns per ns of unshared path at the slow
+corner (1.113 - 0.95) and 0.129 at the fast one (1.05 - 0.9215). The top
+and a partition share the port and the root buffer, so 1.78 ns of the
+flat insertion of 2.2 ns is unshared on each side, which costs 0.29 ns on
+every path between them. Inside a partition two RTL domains share the pin
+and the root buffer, and 1.32 ns is unshared (0.21 ns). In release 1.2 the
+top and the partitions shared only the port and 4.0 ns was unshared
+(0.65 ns). The hold repair pads these paths, at the partition's west pins
+by the top's hold check on the timing view (section 8).
+
+10.4 Placement of clock cells
+-----------------------------
+
+Root buffers, spine drivers, taps, gates and gate root buffers are placed by
+the clock stage at the places above, on the nearest free row sites in the
+row's orientation, clear of the macros' halos and hard blockages, and are
+then held with the placement status ``FIRM``. Every later legalization (the
+clock stage's, the route stage's and the ECO's) and the clock stage's
+mirroring pass leave such cells where they are. Tree buffers are placed at
+their group's mean place and delay cells at the pin that they delay, and
+both are legalized.
+
+A gate and the buffer that its output drives are placed as one pair, the
+buffer abutting the gate on the east, so that the buffer's ``A`` columns lie
+11.04 um (23 Metal4 tracks) from the gate's ``GCLK`` column, well beyond the
+two tracks that the trunk pass needs (below).
+
+10.5 Trunk rule
+---------------
 
 Trunk length is the wire of every clock net from the tree's root driver to
 the input pins of the leaf buffers, that is of every clock net whose loads are
-all clock buffers or inverters or a partition's clock pin. Every wire segment
+all clock buffers, inverters, delay cells, clock gates or a partition's clock
+pin. Only nets that reach register or SRAM clock pins are leaf nets. Every wire segment
 of it lies on Metal4 or Metal5 at 0.40 um or wider, at least 0.42 um from
 other metal on those layers. At a pin only the via stack and its landing pads
 are left out. A via belongs to the stack when its point lies on the pin shape,
@@ -731,13 +909,11 @@ At two tracks (0.96 um) or more between every Metal4 column of the ``A`` pin
 on which a Via1 pad fits and the column of the ``GCLK`` pin, the two stacks
 and a path fit with no offset in y. In R0 and MX the ``A`` pin of
 ``sg13g2_buf_16`` holds the columns 10.56 and 11.04 um from the cell's origin
-and the ``GCLK`` pin of ``sg13g2_slgcp_1`` one column at 7.68 um. The clock
-stage does not place root buffers by this rule. In trial 19b it moved 10 of
-74 root buffers by 0.48 to 0.96 um to meet it, and the partition's final
-database still held 9 groups, because the pass then stepped one track beside
-a stack where a supply via or another trunk net closed the straight column.
-The project's gate offset check (``make signoff-gate-offset``) measures the rule on the
-clock stage's database and is not among the own checks of ``make signoff``.
+and the ``GCLK`` pin of ``sg13g2_slgcp_1`` one column at 7.68 um. Every gate
+and the buffer that it drives are placed as an abutting pair (section 10.4),
+23 tracks apart. The project's gate offset check (``make
+signoff-gate-offset``) measures the rule on the clock stage's database and is
+one of the own checks of ``make signoff``.
 
 The pass writes a line to its stage's log for each group that it leaves,
 with the level, the stage, the net, the pin that the group's Via1 stands on
