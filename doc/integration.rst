@@ -60,6 +60,13 @@ found ``scp_channel`` placed four times in it and every cell of the
 partition's GDS in it with the same shapes and instances (238 cells, run
 16).
 
+Metal fill and the metal density rules are the SoC's. The block's GDS
+holds the kit's filler cells and no metal fill, and the sign-off command
+does not check density (its DRC reports ``density was not checked``). The
+most crowded region, the partition's band between its SRAMs, holds cells
+on 62.7% of its free sites and 58.0% of its area, the rest filler cells
+(run 19, ``scripts/analysis/band_density.tcl``).
+
 The netlists without supply pins leave out the cells that have no signal
 pin, the fill cells, which no simulation or timing run needs.
 The netlists with supply pins keep every cell, so that they match the
