@@ -125,7 +125,7 @@ $(CHANNEL)/place.odb: $(STAMPS)/place-scp_channel.sha
 	  $(OPENROAD) -no_init -exit flow/lib/place.tcl)
 	@cp $(CHANNEL)/place/placed.odb $@
 
-$(eval $(call content_stamp,cts-scp_channel,$(CHANNEL)/place.odb flow/lib/cts.tcl flow/scp_channel/clock.tcl $(CHANNEL_SETUP)))
+$(eval $(call content_stamp,cts-scp_channel,$(CHANNEL)/place.odb flow/lib/cts.tcl flow/scp_channel/clock.tcl flow/lib/clock_plan.tcl $(CHANNEL_SETUP)))
 
 $(CHANNEL)/cts.odb: $(STAMPS)/cts-scp_channel.sha
 	$(call run_stage,$(CHANNEL)/logs/cts.log,\
@@ -211,7 +211,7 @@ $(CHANNEL)/routed.spef: $(STAMPS)/routed-extract-scp_channel.sha
 # The ECO routes clock nets whose pins changed again, so its database gets
 # the same trunk pin access pass. The ECO's own report times its wires
 # before the pass, and the final extraction after it.
-$(eval $(call content_stamp,eco-scp_channel,$(CHANNEL)/routed.odb $(CHANNEL)/routed.spef flow/lib/eco.tcl flow/lib/clock_balance.tcl \
+$(eval $(call content_stamp,eco-scp_channel,$(CHANNEL)/routed.odb $(CHANNEL)/routed.spef flow/lib/eco.tcl \
   flow/lib/gate_skew.tcl flow/lib/clock_trim.tcl flow/lib/clock_share.tcl $(TRUNK_ROUTE) $(CHANNEL_SETUP)))
 
 $(CHANNEL)/final.odb: $(STAMPS)/eco-scp_channel.sha
@@ -387,6 +387,7 @@ include flow/handoff.mk
 CHANNEL_BUILD := $(CHANNEL)/final.gds $(CHANNEL)/final.spef views-scp_channel
 TOP_BUILD     := $(TOP)/final.gds $(TOP)/final.spef
 OWN_CHECKS    := signoff-flat-timing signoff-clock-tree signoff-utilization signoff-trunk \
+                 signoff-gate-offset signoff-gate-offset-bad \
                  signoff-tm2 signoff-derates signoff-scan-shift signoff-xcheck \
                  signoff-timing-bad signoff-layout-bad signoff-sim-bad \
                  signoff-top-liberty signoff-top-liberty-bad

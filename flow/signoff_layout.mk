@@ -103,22 +103,27 @@ LAYOUT_CHECKS := signoff-utilization signoff-trunk signoff-tm2 signoff-derates
 # Clock gate offset
 # ----------------------------------------------------------------------------
 # The column gap between each clock gate's GCLK pin and its root buffer's A
-# pin on the partition's clock-stage database, and its bad input, a copy
-# with one buffer moved onto its gate's column. The clock stage does not
-# place root buffers by this rule, so the check is not among the own checks
-# of make signoff (doc/specification.rst, section 10).
-GATE_CHANNEL_DB ?= $(CHANNEL)/cts.odb
+# pin on both levels' final databases, where the clock stage's placement
+# must still stand, and its bad input, a copy of the partition's with one
+# buffer moved onto its gate's column.
+GATE_CHANNEL_DB ?= $(CHANNEL)/final.odb
+GATE_TOP_DB     ?= $(TOP)/final.odb
 
 .PHONY: signoff-gate-offset signoff-gate-offset-bad
 
 signoff-gate-offset:
 	@mkdir -p $(LAYOUT_OWN)
-	@( timeout 600 env GATE_DB=$(GATE_CHANNEL_DB) $(LAYOUT_TCL) scripts/signoff/gate_offset.tcl ) \
-	  > $(LAYOUT_OWN)/gate_offset.log 2>&1; status=$$?; \
-	verdict=$$(grep -E '^(PASS|FAIL) gate_offset ' $(LAYOUT_OWN)/gate_offset.log | tail -1); \
-	echo "$${verdict:-FAIL gate_offset: no verdict}"; \
-	case "$$verdict" in "PASS gate_offset "*) [ $$status -eq 0 ] && exit 0;; esac; \
-	echo "gate_offset: exit status $$status, log $(LAYOUT_OWN)/gate_offset.log"; exit 1
+	@failed=""; \
+	for level in scp_channel:$(GATE_CHANNEL_DB) enping_scp:$(GATE_TOP_DB); do \
+	  design=$${level%%:*}; \
+	  ( timeout 600 env GATE_DB=$${level#*:} GATE_DESIGN=$$design $(LAYOUT_TCL) scripts/signoff/gate_offset.tcl ) \
+	    > $(LAYOUT_OWN)/gate_offset_$$design.log 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^(PASS|FAIL) gate_offset ' $(LAYOUT_OWN)/gate_offset_$$design.log | tail -1); \
+	  echo "$${verdict:-FAIL gate_offset $$design: no verdict}"; \
+	  case "$$verdict" in "PASS gate_offset "*) [ $$status -eq 0 ] && continue;; esac; \
+	  echo "gate_offset: exit status $$status, log $(LAYOUT_OWN)/gate_offset_$$design.log"; failed="$$failed $$design"; \
+	done; \
+	[ -z "$$failed" ]
 
 signoff-gate-offset-bad:
 	@mkdir -p $(LAYOUT_BAD)

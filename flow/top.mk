@@ -65,7 +65,7 @@ $(TOP)/reports/placed.png: $(STAMPS)/image-enping_scp.sha
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-$(eval $(call content_stamp,clock-enping_scp,$(TOP)/place.odb $(TOP_FLOW)/clock.tcl flow/lib/clock_share.tcl $(TOP_FLOW)/fence.tcl $(TOP_SETUP)))
+$(eval $(call content_stamp,clock-enping_scp,$(TOP)/place.odb $(TOP_FLOW)/clock.tcl flow/lib/clock_plan.tcl $(TOP_FLOW)/fence.tcl $(TOP_SETUP)))
 
 $(TOP)/clock.odb: $(STAMPS)/clock-enping_scp.sha
 	$(call run_stage,$(TOP)/logs/clock.log,\
@@ -119,7 +119,7 @@ $(TOP)/routed.spef: $(STAMPS)/routed-extract-enping_scp.sha
 # the trunk pin access pass in a session of its own. The first round's
 # database is extracted after the pass, for the clock table and the second
 # round.
-$(eval $(call content_stamp,eco-enping_scp,$(TOP)/routed.odb $(TOP)/routed.spef flow/lib/eco.tcl flow/lib/clock_balance.tcl flow/lib/gate_skew.tcl flow/lib/clock_trim.tcl flow/lib/clock_share.tcl \
+$(eval $(call content_stamp,eco-enping_scp,$(TOP)/routed.odb $(TOP)/routed.spef flow/lib/eco.tcl flow/lib/gate_skew.tcl flow/lib/clock_trim.tcl flow/lib/clock_share.tcl \
   $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/repair.tcl $(TRUNK_ROUTE) flow/lib/extract.tcl $(TOP_SETUP)))
 
 $(TOP)/eco_first.odb: $(STAMPS)/eco-enping_scp.sha
@@ -168,7 +168,7 @@ $(CLOCK_FLAT)/arrivals.txt: $(STAMPS)/clock-flat-enping_scp.sha
 # load model: in run 10 a clock split left seven registers 0.43 ns late at
 # the fast corner.
 $(eval $(call content_stamp,eco2-enping_scp,$(TOP)/eco_first.odb $(TOP)/eco_first.spef $(CLOCK_FLAT)/arrivals.txt flow/lib/eco.tcl \
-  flow/lib/clock_balance.tcl flow/lib/gate_skew.tcl flow/lib/clock_trim.tcl flow/lib/clock_share.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/repair.tcl \
+  flow/lib/gate_skew.tcl flow/lib/clock_trim.tcl flow/lib/clock_share.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/repair.tcl \
   $(TRUNK_ROUTE) $(TOP_SETUP)))
 
 $(TOP)/final.odb: $(STAMPS)/eco2-enping_scp.sha

@@ -226,9 +226,10 @@ puts $out "# ===================================================================
 puts $out "# clock_ndr.tcl : double width and spacing on clock trunks"
 puts $out "# ============================================================================"
 puts $out {
-# Trunk nets are the clock nets whose loads are all clock-tree buffers or
-# inverters, so every net above the leaf buffers. Leaf nets keep the default
-# rule and layers, since they reach register pins on Metal1.
+# Trunk nets are the clock nets whose loads are all clock-tree buffers,
+# inverters, delay cells or clock gates, so every net above the leaf
+# buffers. Leaf nets keep the default rule and layers, since they reach
+# register and SRAM clock pins.
 proc kit_clock_trunk_nets {} {
   set trunks {}
   foreach net [[ord::get_db_block] getNets] {
@@ -239,7 +240,7 @@ proc kit_clock_trunk_nets {} {
       if {![$iterm isInputSignal]} continue
       incr loads
       set master [[$iterm getInst] getMaster]
-      if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      if {![regexp {^sg13g2_(buf_|inv_|dlygate|slgcp_|lgcp_)} [$master getName]]} {
         set leaf 1
         break
       }

@@ -5,6 +5,7 @@
 
 source flow/lib/common.tcl
 flow_start
+source flow/lib/clock_plan.tcl
 top_open [flow_env PLACED_DB] {slow fast} $main_mode
 
 set block [flow_block]
@@ -12,185 +13,86 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp
               sg13g2_ebufn_* sg13g2_einvn_*}
 source build/kit/route_adjust.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $trunk_layers
+clock_plan_start [dict create $sram_master $sram_halo_pins]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# Gates
 # ----------------------------------------------------------------------------
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well ahead of the registers. Their clock pins leave the net now and join a
-# leaf net of the register tree afterwards.
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    continue
+set core_gates {}
+foreach iterm [clock_loads [[$block findBTerm clk_core] getNet]] {
+  if {[clock_is_gate [$iterm getInst]]} {
+    lappend core_gates [$iterm getInst]
   }
-  foreach pin {A_CLK B_CLK} {
-    set iterm [$inst findITerm $pin]
-    lappend sram_clock_pins [list $iterm [$iterm getNet]]
-    $iterm disconnect
+}
+foreach gate [$block getInsts] {
+  if {[clock_is_gate $gate]} {
+    clock_gate_tree $gate
   }
 }
 
 # ----------------------------------------------------------------------------
-# Tree
+# clk_laser
 # ----------------------------------------------------------------------------
-# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at
-# most 8 sinks.
-clock_tree_synthesis \
-  -buf_list $clock_buffers \
-  -root_buf $clock_root_buffer \
-  -sink_clustering_enable \
-  -sink_clustering_size $clock_cluster \
-  -sink_clustering_max_diameter $clock_diameter \
-  -distance_between_buffers $clock_distance \
-  -repair_clock_nets
-
-# ----------------------------------------------------------------------------
-# Latency trim
-# ----------------------------------------------------------------------------
-# Every path from the clock port loses its first clock_delay_trim delay
-# buffers. A removed buffer's loads move to its input net and are walked on
-# with one buffer less to remove. Returns the number removed.
-proc trim_delay {net insts remaining} {
-  if {$remaining == 0} {
-    return 0
-  }
-  set removed 0
-  foreach inst $insts {
-    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm X] getNet]
-
-    # The tree builder's dummy loads have no output net
-    if {$output eq "NULL"} continue
-    set loads {}
-    foreach iterm [$output getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    set children [lmap iterm $loads {$iterm getInst}]
-    if {[string match delaybuf_* [$inst getName]]} {
-      odb::dbInst_destroy $inst
-      foreach iterm $loads {
-        $iterm connect $net
-      }
-      odb::dbNet_destroy $output
-      incr removed
-      incr removed [trim_delay $net $children [expr {$remaining - 1}]]
-    } else {
-      incr removed [trim_delay $output $children $remaining]
-    }
-  }
-  return $removed
+# A root buffer at the north port and one tap each for the gates and the
+# registers, at their mean place
+set laser_net [[$block findBTerm clk_laser] getNet]
+set laser_box [[$block findBTerm clk_laser] getBBox]
+set laser_root [clock_net clknet_root_clk_laser]
+set laser_sinks [clock_loads $laser_net]
+foreach iterm $laser_sinks {
+  $iterm disconnect
+  $iterm connect $laser_root
 }
-
-set root [[$block findBTerm clk_core] getNet]
-set root_loads {}
-foreach iterm [$root getITerms] {
-  if {![$iterm isOutputSignal]} {
-    lappend root_loads [$iterm getInst]
-  }
-}
-puts "clock: [trim_delay $root $root_loads $clock_delay_trim] delay buffers trimmed"
+clock_place [list [clock_buffer clkbuf_root_clk_laser $laser_net $laser_root]] \
+    [expr {([$laser_box xMin] + [$laser_box xMax]) / 2}] [$laser_box yMin]
+clock_spine laser $laser_root $laser_sinks 2 x [clock_mean $laser_sinks y]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins onto the register tree
+# clk_core root and partition spine
 # ----------------------------------------------------------------------------
-# Each SRAM gets a leaf buffer of its own beside its clock pins, a copy of
-# the nearest register leaf buffer on the same parent net, so that it is
-# clocked at the registers' level without raising any leaf above the fanout
-# limit.
-proc tree_root {net} {
-  for {set level 0} {$level < 64} {incr level} {
-    set driver [clock_driver $net]
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
-      return $net
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return $net
-}
-
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# Leaf buffers that drive flip-flops below one clock net. A buffer that
-# feeds only clock gates sits higher in the tree, so it does not count.
-proc leaf_buffers {root} {
-  set leaves {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [clock_driver $net]
-    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {![$iterm isOutputSignal] && [regexp {^sg13g2_s?df} [$master getName]]} {
-        if {[tree_root $net] eq $root} {
-          lappend leaves $driver
-        }
-        break
-      }
-    }
-  }
-  return $leaves
-}
-
-set sram_leaves {}
-foreach entry $sram_clock_pins {
-  lassign $entry iterm original
-  set inst [$iterm getInst]
-  set name [$inst getName]
-  if {[dict exists $sram_leaves $name]} {
-    $iterm connect [dict get $sram_leaves $name]
-    continue
-  }
-
-  set pin [$iterm getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set nearest ""
-  set nearest_distance 1e18
-  foreach driver [leaf_buffers $original] {
-    lassign [$driver getLocation] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $driver
-      set nearest_distance $distance
-    }
-  }
-  if {$nearest eq ""} {
-    error "clock: no register leaf below [$original getName] for $name"
-  }
-
-  set suffix [regsub -all {[^A-Za-z0-9]+} $name _]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_$suffix]
-  set net [odb::dbNet_create $block clknet_sram_$suffix]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm X] connect $net
-  if {[$inst getOrient] eq "MX"} {
-    set y [expr {$y + [flow_to_dbu 1.0]}]
+# The root buffer stands at the west port. It drives the spine of the four
+# partition clock pins and the spine of the top's registers. The partition
+# spine runs north and south along the column's east edge, from a driver
+# at its middle, and ends on a buffer level with each clock pin.
+set core_net [[$block findBTerm clk_core] getNet]
+set core_box [[$block findBTerm clk_core] getBBox]
+set port_y [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+set core_root [clock_net clknet_root_clk_core]
+set partition_pins {}
+set register_sinks {}
+foreach iterm [clock_loads $core_net] {
+  $iterm disconnect
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] && [$master getName] ne $sram_master} {
+    lappend partition_pins $iterm
   } else {
-    set y [expr {$y - [flow_to_dbu 5.0]}]
+    lappend register_sinks $iterm
   }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  $iterm connect $net
-  dict set sram_leaves $name $net
-  puts [format "clock: %s on its own leaf buffer, a copy of %s %.0f um away" \
-          $name [$nearest getName] [flow_um $nearest_distance]]
 }
-global_connect
+clock_place [list [clock_buffer clkbuf_root_clk_core $core_net $core_root]] [$core_box xMax] $port_y
+
+set pin_x [tcl::mathfunc::min {*}[lmap iterm $partition_pins {lindex [$iterm getAvgXY] 1}]]
+set partition_spine [clock_net clknet_spine_partitions]
+clock_place [list [clock_buffer clkbuf_spine_partitions $core_root $partition_spine]] \
+    [expr {$pin_x - [flow_to_dbu $partition_pin_offset]}] [clock_mean $partition_pins y]
+foreach iterm $partition_pins {
+  set name [clock_suffix [[$iterm getInst] getName]]
+  set net [clock_net clknet_pin_$name]
+  $iterm connect $net
+  clock_place [list [clock_buffer clkbuf_pin_$name $partition_spine $net]] \
+      [expr {$pin_x - [flow_to_dbu $partition_pin_offset]}] [lindex [$iterm getAvgXY] 2]
+}
+
+# ----------------------------------------------------------------------------
+# Register spine
+# ----------------------------------------------------------------------------
+# The top's registers, SRAM clock pins and gates hang on a spine along the
+# middle of the west column, driven from the port's height.
+set register_spine [clock_net clknet_spine_registers]
+set spine_x [clock_mean $register_sinks x]
+set spine_driver [clock_buffer clkbuf_spine_registers $core_root $register_spine]
+clock_place [list $spine_driver] $spine_x $port_y
+set register_taps [clock_spine registers $register_spine $register_sinks $clock_spine_taps y $spine_x]
 
 # ----------------------------------------------------------------------------
 # Propagated clocks
@@ -203,13 +105,58 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Clock gates onto the register tree
+# Balance
 # ----------------------------------------------------------------------------
-# Gated and ungated registers share the register tree's delay chain, so that
-# paths between them get their common clock path back (clock_share.tcl).
-source flow/lib/clock_share.tcl
-puts "clock: [clock_gates_onto_register_tree clk_core clk_core_regs $clock_cluster $clock_gate_wire_delay 0.06 5 $clock_gate_copy $clock_gate_pad 0.1] clock gates moved onto the register tree"
-global_connect
+# The top's register taps and gates are first brought within the window of
+# their own latest arrival at the slow corner. Their window is then centred
+# on the partitions' registers, whose latency from the clock pin the slow
+# timing model gives (min and max clock tree path), less the model's offset
+# against the flat design, by delay cells ahead of the register spine. The
+# top's window is taken as the balance window below its latest arrival, so
+# that one group left early does not move the rest. The parasitics are
+# estimated again first, since the groups' delay cells were timed without
+# the wire of their own nets, which put the top's latest arrival 0.17 ns
+# early in trial 20b.
+set groups [lmap tap $register_taps {$tap findITerm A}]
+foreach gate $core_gates {
+  lappend groups [$gate findITerm CLK]
+}
+# The partitions' clock pins count as registers to the timer, so the top's
+# own are found below the register spine
+proc top_arrivals {} {
+  return [lmap iterm [clock_registers [$::spine_driver findITerm A]] {clock_arrival $iterm}]
+}
+puts "clock: [clock_balance $groups [tcl::mathfunc::max {*}[top_arrivals]] $clock_balance_window] delay cells in the top's tree"
+
+proc partition_latency {liberty} {
+  set text [read [set channel [open $liberty]]]
+  close $channel
+  set pin [string first {pin("clk_core")} $text]
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $type" $text $pin]
+    if {$pin < 0 || $at < 0 || ![regexp -start $at {cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> value]} {
+      error "clock: no $type of clk_core in $liberty"
+    }
+    lappend values $value
+  }
+  return $values
+}
+lassign [partition_latency [dict get $::env(CHANNEL_LIBS) slow]] latency_min latency_max
+set pins [lmap iterm $partition_pins {clock_arrival $iterm}]
+set pin_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+set partition_middle [expr {$pin_mean + ($latency_min + $latency_max) / 2.0 - $partition_model_offset}]
+estimate_parasitics -placement
+set top_middle [expr {[tcl::mathfunc::max {*}[top_arrivals]] - $clock_balance_window / 2.0}]
+set need [expr {$partition_middle - $top_middle}]
+puts [format "clock: partition pins %.3f ns, partition registers %.3f to %.3f ns from the model, middle %.3f ns, top's middle %.3f ns" \
+    $pin_mean $latency_min $latency_max $partition_middle $top_middle]
+if {$need > 0.005} {
+  lassign [clock_pad [$spine_driver findITerm A] $need [expr {$need + 0.05}] 1] count moved
+  puts [format "clock: %d delay cells ahead of the register spine, %+.3f ns of %+.3f" $count $moved $need]
+} else {
+  puts [format "clock: the top's registers are %.3f ns later than the partitions' middle" [expr {-$need}]]
+}
 
 # ----------------------------------------------------------------------------
 # Trunk rule

@@ -125,58 +125,39 @@ proc flow_switch_mode {mode} {
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-set clock_buffers     {sg13g2_buf_8 sg13g2_buf_16}
-set clock_root_buffer sg13g2_buf_16
+# Spines, taps and fanout trees are planned in the specification's
+# section 10, as in the partition.
 set clock_cluster     8
-set clock_diameter    60
-set clock_distance    100
+set clock_spine_taps  8
+set clock_buf8_load   60
+set clock_balance_window 0.10
+set clock_pad_cells   {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8}
+set clock_pad_max     8
 
-# The tree builder balances the top's registers against the partitions'
-# clock latency from their timing models, which is the latest of their
-# registers. Flat, the top's registers then arrived about 0.4 ns after the
-# partitions' bulk (run 07), so delay buffers of about 0.105 ns at the slow
-# corner come off the first delay chain of every branch. With three, the
-# top's registers spanned 3.61 to 4.08 ns in run 11 and the partitions'
-# 3.64 to 4.24 ns, so the top's window sat 0.10 ns early and set the flat
-# skew's lower end. With two, run 12b's top spanned 3.865 to 4.318 ns flat
-# against the partitions' 3.665 to 4.258 ns, 0.06 ns late. The clock gates
-# now ride the register tree (clock_share.tcl), whose extra loads made the
-# top's registers 0.12 ns later at the clock stage (median 4.142 against
-# 4.019 ns, trial on run 12b's placement, trim two), so four come off, which
-# puts the top's median near the middle of the partitions' window.
-set clock_delay_trim  4
+# The partition spine's driver and the pin buffers are placed on the first
+# free sites west of the partitions' clock pins, which lie west of the
+# placement blockage over the partitions and their 30 um channel.
+set partition_pin_offset 12
 
-# A clock gate moved onto the register tree (clock_share.tcl) is fed by a
-# copy of a tree buffer, of this master, beside the original; its wire to
-# the gate is estimated at 0.1 ns a mm. The gate's remaining earliness is
-# made up by delay buffers beside it, of about 0.1 ns each at the slow
-# corner.
-set clock_gate_copy       sg13g2_buf_8
-set clock_gate_pad        sg13g2_buf_8
-set clock_gate_wire_delay 0.0001
-
-# The ECO holds the routed late arrivals of clk_core at the top's registers
-# to 0.15 ns above and 0.30 ns below their median at the slow corner, by
-# taking out delay buffers of late branches (clock_balance.tcl). Routing
-# made the correlator's gated branches up to 0.5 ns later than at the clock
-# stage in run 08 (4.22 ns against a median of 3.72 ns); on that routed
-# database the step took out six buffers and left 3.41 to 3.90 ns. The
-# partition has no such setting: its registers spread over 0.45 ns on their
-# own and its fft_tready budget counts from one of its registers.
-set clock_balance     {clk_core 0.15 0.30}
+# The top's registers are centred on the partitions' registers, whose
+# latency from the clock pin the slow timing model gives. The model counts
+# the partition SDC's sg13g2_buf_2 driving cell on clk_core, 0.04 ns at the
+# slow corner on the pin's one root buffer (trial 20c), which the flat
+# design does not have.
+set partition_model_offset 0.04
 
 # The partitions' clock pins are brought within 0.015 ns of the latest one
 # in the ECO, by a smaller leaf buffer on an early pin (eco.tcl).
 set partition_pin_balance {clk_core 0.015}
 
 # The second ECO round delays early groups of the top's registers and the
-# partitions' clock pins to within 0.52 ns of the latest flat arrival at the
+# partitions' clock pins to within 0.37 ns of the latest flat arrival at the
 # slow corner (clock_trim.tcl), on a flat table of the first round's routes
-# and the partition's, in place of the two steps above. The 0.08 ns below
-# the skew limit covers the difference between the flow's extraction and
-# sign-off's, and the routing of the new buffers (0.03 ns on one partition
-# pin in a trial on run 13's first-round top).
-set clock_window          {clk_core 0.52 table}
+# and the partition's, in place of the step above. The 0.08 ns below
+# the flat skew target of 0.45 ns covers the difference between the flow's
+# extraction and sign-off's, and the routing of the new buffers (0.03 ns on
+# one partition pin in a trial on run 13's first-round top).
+set clock_window          {clk_core 0.37 table}
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -101,24 +101,12 @@ foreach inst [[flow_block] getInsts] {
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Clock balance
+# Flat arrivals
 # ----------------------------------------------------------------------------
-# A level that sets clock_balance {CLOCK LATE EARLY} has its late routed
-# clock branches shortened (clock_balance.tcl). A failure is printed and the
-# ECO goes on with the tree as routed.
-# A round that is given flat arrivals (CLOCK_TABLE) leaves both balance
-# steps below to the clock window, which would otherwise start from
-# arrivals that they had already moved.
+# A round that is given flat arrivals (CLOCK_TABLE) leaves the partition pin
+# balance below to the clock window, which would otherwise start from
+# arrivals that it had already moved.
 set clock_table [expr {[info exists ::env(CLOCK_TABLE)] ? $::env(CLOCK_TABLE) : ""}]
-
-source flow/lib/clock_balance.tcl
-if {[info exists clock_balance] && $clock_table eq ""} {
-  if {[catch {eco_clock_balance {*}$clock_balance} result]} {
-    puts "eco: clock balance failed, tree left as routed: $result"
-    puts $::errorInfo
-  }
-  flow_mark "clock balance"
-}
 
 # ----------------------------------------------------------------------------
 # Partition clock pins

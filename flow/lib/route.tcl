@@ -30,7 +30,7 @@ if {[file exists flow/$design_name/route.tcl]} {
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $stage_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 set lines [list [flow_timing_summary groute]]
 flow_mark "global route"

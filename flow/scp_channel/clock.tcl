@@ -3,90 +3,93 @@
 # ============================================================================
 # Sourced by the clock-tree stage on the placed database.
 
+source flow/lib/clock_plan.tcl
+set block [flow_block]
+clock_plan_start [dict create $sram_master $sram_halo]
+
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# Clock domains
 # ----------------------------------------------------------------------------
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well before the registers around them. Their clock pins are taken off
-# their nets here and hung on the register tree once it is built.
-set sram_clocks {}
-foreach sram [flow_macros $sram_master] {
-  foreach pin {A_CLK B_CLK} {
-    set iterm [$sram findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lappend sram_clocks [list $iterm [$net getName]]
-    $iterm disconnect
+# The RTL clock gates sit on clk_core itself, the synthesized gates on an
+# RTL gate's output. The SRAMs' clock pins are sinks of u_channel_gate's
+# register taps, clocked with the flip-flops beside them.
+set root_net [[$block findBTerm clk_core] getNet]
+set pin_box [[$block findBTerm clk_core] getBBox]
+set band_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set row_box [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_box yMax] - [$row_box yMin]}]
+set rtl_gates {}
+foreach iterm [clock_loads $root_net] {
+  if {[clock_is_gate [$iterm getInst]]} {
+    lappend rtl_gates [$iterm getInst]
   }
 }
-
-# ----------------------------------------------------------------------------
-# Tree
-# ----------------------------------------------------------------------------
-# The kit's fanout limit of 8 binds the tree as well. The trunk runs east
-# from clk_core along the band between the SRAMs, at most 100 um between
-# its buffers. Levels are balanced across the clock gates, whose branches
-# the builder would otherwise leave up to 2.6 ns apart. The trunk rule is
-# applied after repair.
-clock_tree_synthesis \
-  -balance_levels \
-  -root_buf                     $clock_root_buffer \
-  -buf_list                     $clock_buffers \
-  -sink_clustering_enable \
-  -sink_clustering_size         $clock_cluster \
-  -sink_clustering_max_diameter $clock_diameter \
-  -distance_between_buffers     $clock_distance \
-  -repair_clock_nets \
-  -apply_ndr                    none
-
-# ----------------------------------------------------------------------------
-# SRAM clock pins back on the register tree
-# ----------------------------------------------------------------------------
-# Clock nets below a net, found through the tree's buffers and inverters
-proc channel_clock_subtree {net} {
-  set found [list $net]
-  set queue [list $net]
-  while {[llength $queue]} {
-    set queue [lassign $queue current]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found [$output getNet]
-          lappend queue [$output getNet]
-        }
-      }
+set synth_gates {}
+foreach gate $rtl_gates {
+  foreach iterm [clock_loads [[$gate findITerm GCLK] getNet]] {
+    if {[clock_is_gate [$iterm getInst]]} {
+      lappend synth_gates [$iterm getInst]
     }
   }
-  return $found
+}
+foreach gate $synth_gates {
+  clock_gate_tree $gate
 }
 
-# Each SRAM clock pin joins the leaf net of its own clock whose flip-flops
-# lie nearest to it. Nets that feed a nested clock gate sit higher in the
-# tree and would clock the SRAM about 0.5 ns early, so only flip-flops count.
-foreach entry $sram_clocks {
-  lassign $entry iterm root_name
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e30
-  foreach net [channel_clock_subtree [[flow_block] findNet $root_name]] {
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} continue
-      if {![regexp {^sg13g2_s?df} [[[$load getInst] getMaster] getName]]} continue
-      lassign [$load getAvgXY] found x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "clock: no register tree found for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  $iterm connect $best
-  puts [format "clock: %s/%s on %s, %.0f um from its nearest register" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$best getName] [flow_um $best_distance]]
+# ----------------------------------------------------------------------------
+# Spines
+# ----------------------------------------------------------------------------
+# The root buffer stands at the pin. Its spine runs east along the band to
+# the RTL gates and the taps of the ungated registers.
+set root_spine [clock_net clknet_spine_root]
+foreach iterm [clock_loads $root_net] {
+  $iterm disconnect
+  $iterm connect $root_spine
 }
+clock_place [list [clock_buffer clkbuf_root $root_net $root_spine]] [$pin_box xMax] $band_y
+
+# Each RTL gate stands on the band in the middle of its domain, with the
+# buffer that drives its spine abutting it. The spines lie two rows apart.
+set register_taps {}
+set spine_row 0
+foreach gate $rtl_gates {
+  incr spine_row
+  set row [expr {$band_y + (($spine_row % 2) ? 1 : -1) * (($spine_row + 1) / 2) * 2 * $row_height}]
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks [clock_loads $output]
+  set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+  set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set name [regsub {^u_(.*)_gate.*$} [$gate getName] {\1}]
+  set spine [clock_net clknet_spine_$name]
+  clock_place [list $gate [clock_buffer clkbuf_spine_$name $output $spine]] $middle $row
+  lappend register_taps {*}[clock_spine $name $spine $sinks $clock_spine_taps x $row]
+  puts [format "clock: %s at x %.0f um, %d sinks on %d taps" [$gate getName] \
+      [flow_um [lindex [$gate getLocation] 0]] [llength $sinks] [llength [clock_loads $spine]]]
+}
+
+set free {}
+foreach iterm [clock_loads $root_spine] {
+  if {![clock_is_gate [$iterm getInst]]} {
+    lappend free $iterm
+  }
+}
+lappend register_taps {*}[clock_spine free $root_spine $free [expr {$clock_spine_taps - [llength $rtl_gates]}] x $band_y]
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+# Register taps and synthesized gates whose registers start more than the
+# window before the latest arrival at the slow corner get delay cells at
+# their input, timed on placement estimates.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+flow_read_sdc $main_mode
+estimate_parasitics -placement
+
+set groups [lmap tap $register_taps {$tap findITerm A}]
+foreach gate $synth_gates {
+  lappend groups [$gate findITerm CLK]
+}
+set latest [tcl::mathfunc::max {*}[lmap pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+  get_property $pin arrival_max_rise}]]
+puts "clock: [clock_balance $groups $latest $clock_balance_window] delay cells"

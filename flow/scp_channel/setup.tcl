@@ -79,18 +79,24 @@ set place_pad         0
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-set clock_buffers     {sg13g2_buf_8 sg13g2_buf_16}
-set clock_root_buffer sg13g2_buf_16
+# Spines, taps and fanout trees are planned in the specification's
+# section 10. The kit's fanout limit of 8 binds every clock net, and a tree
+# buffer is an sg13g2_buf_8 up to 60 fF of estimated load.
 set clock_cluster     8
-set clock_diameter    60
-set clock_distance    100
+set clock_spine_taps  8
+set clock_buf8_load   60
 
-# The ECO delays early register groups to within 0.45 ns of the latest
-# arrival at the slow corner (clock_trim.tcl). The partition's registers
-# spread over 0.56 ns after routing in run 13, and the flat skew limit of
-# 0.6 ns must also hold the top's registers and the partitions' clock pin
-# offsets, which the top trims in steps of about 0.1 ns.
-set clock_window      {clk_core 0.45 session}
+# Register taps and gates are delayed to within 0.10 ns of the latest
+# arrival at the slow corner on placement estimates, by delay cells of
+# about 0.6, 0.25 and 0.1 ns.
+set clock_balance_window 0.10
+set clock_pad_cells   {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_8}
+set clock_pad_max     6
+
+# The ECO delays early register groups to within 0.30 ns of the latest
+# arrival at the slow corner (clock_trim.tcl), the partition's share of the
+# flat skew budget.
+set clock_window      {clk_core 0.30 session}
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -1,9 +1,10 @@
 # ============================================================================
 # gate_offset.tcl : clock gate to root buffer column gap
 # ============================================================================
-# Environment: GATE_DB (the partition's clock-stage database)
+# Environment: GATE_DB (a level's database), GATE_DESIGN (its name)
 
 set min_tracks 2
+set design [expr {[info exists ::env(GATE_DESIGN)] ? $::env(GATE_DESIGN) : "scp_channel"}]
 
 proc finish {verdict} {
   puts $verdict
@@ -25,7 +26,7 @@ proc placed_boxes {iterm} {
         MX      { lassign [list [expr {$height - $b1}] [expr {$height - $b0}]] b0 b1 }
         MY      { lassign [list [expr {$width - $a1}] [expr {$width - $a0}]] a0 a1 }
         R180    { lassign [list [expr {$width - $a1}] [expr {$width - $a0}] [expr {$height - $b1}] [expr {$height - $b0}]] a0 a1 b0 b1 }
-        default { finish "FAIL gate_offset scp_channel: [$inst getName] in [$inst getOrient]" }
+        default { finish "FAIL gate_offset $design: [$inst getName] in [$inst getOrient]" }
       }
       lappend boxes [list [expr {$x + $a0}] [expr {$y + $b0}] [expr {$x + $a1}] [expr {$y + $b1}]]
     }
@@ -52,7 +53,7 @@ proc pin_columns {iterm origin step} {
 # Database
 # ----------------------------------------------------------------------------
 if {![info exists ::env(GATE_DB)] || ![file isfile $::env(GATE_DB)]} {
-  finish "FAIL gate_offset scp_channel: [expr {[info exists ::env(GATE_DB)] ? $::env(GATE_DB) : {GATE_DB}}] is missing"
+  finish "FAIL gate_offset $design: [expr {[info exists ::env(GATE_DB)] ? $::env(GATE_DB) : {GATE_DB}}] is missing"
 }
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 if {[catch {
@@ -61,13 +62,13 @@ if {[catch {
   read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
   read_db $::env(GATE_DB)
 } message]} {
-  finish "FAIL gate_offset scp_channel: $::env(GATE_DB) cannot be read ($message)"
+  finish "FAIL gate_offset $design: $::env(GATE_DB) cannot be read ($message)"
 }
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set grid [$block findTrackGrid [[ord::get_db_tech] findLayer Metal4]]
 if {$grid eq "NULL"} {
-  finish "FAIL gate_offset scp_channel: no Metal4 tracks in $::env(GATE_DB)"
+  finish "FAIL gate_offset $design: no Metal4 tracks in $::env(GATE_DB)"
 }
 lassign [$grid getGridPatternX 0] origin lines step
 
@@ -93,7 +94,7 @@ foreach gate [$block getInsts] {
   set gate_columns [pin_columns $output $origin $step]
   set buffer_columns [pin_columns $input $origin $step]
   if {![llength $gate_columns] || ![llength $buffer_columns]} {
-    finish "FAIL gate_offset scp_channel: no Via1 column on a pin of [$net getName]"
+    finish "FAIL gate_offset $design: no Via1 column on a pin of [$net getName]"
   }
   set gap 1000000
   foreach g $gate_columns {
@@ -117,9 +118,9 @@ foreach gate [$block getInsts] {
 }
 
 if {!$pairs} {
-  finish "FAIL gate_offset scp_channel: no clock gate drives a root buffer in $::env(GATE_DB)"
+  finish "FAIL gate_offset $design: no clock gate drives a root buffer in $::env(GATE_DB)"
 }
 if {$close} {
-  finish "FAIL gate_offset scp_channel: $close of $pairs pairs closer than $min_tracks Metal4 tracks"
+  finish "FAIL gate_offset $design: $close of $pairs pairs closer than $min_tracks Metal4 tracks"
 }
-finish "PASS gate_offset scp_channel: $pairs pairs"
+finish "PASS gate_offset $design: $pairs pairs"

@@ -96,9 +96,10 @@ proc placed {inst box} {
 # ----------------------------------------------------------------------------
 # Trunk nets
 # ----------------------------------------------------------------------------
-# Every clock net whose loads are all clock-tree buffers or inverters, or
-# the clock pins of a hardened partition, whose own leaf buffers lie inside
-# it. Nets that reach register, SRAM or clock-gate pins are leaf nets.
+# Every clock net whose loads are all clock-tree buffers, inverters, delay
+# cells or clock gates, or the clock pins of a hardened partition, whose own
+# leaf buffers lie inside it. Nets that reach register or SRAM clock pins
+# are leaf nets.
 proc trunk_nets {block} {
   set trunks {}
   foreach net [$block getNets] {
@@ -109,7 +110,7 @@ proc trunk_nets {block} {
       if {![$iterm isInputSignal]} continue
       incr loads
       set master [[$iterm getInst] getMaster]
-      if {![regexp {^sg13g2_(buf|inv)_} [$master getName]] && [$master getName] ni $::partition_masters} {
+      if {![regexp {^sg13g2_(buf_|inv_|dlygate|slgcp_|lgcp_)} [$master getName]] && [$master getName] ni $::partition_masters} {
         set leaf 1
         break
       }
