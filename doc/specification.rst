@@ -786,7 +786,7 @@ onto the partitions' window.
 
 At the clock stage each level's groups lie within the 0.10 ns window and
 each group's registers within about 0.05 ns. Routing and repair spread them
-further, and the ECO holds them again by delay (section 10.7): each partition
+further, and the ECO holds them again by delay (section 10.6): each partition
 to 0.30 ns of its latest arrival, and the flat design to 0.37 ns, 0.08 ns
 inside the target of 0.45 ns for the difference between the flow's
 extraction and sign-off's. The budget for the flat skew is therefore
@@ -927,74 +927,53 @@ to the router unfixed, it rerouted them badly (open at buffer pins and below
 the minimum area on Metal4 and Metal5), and each ECO round then cleared and
 routed every clock net again, which laid new jogs at the pins.
 
-Each partition's own tree spreads its registers over about 0.55 ns of late
-arrival at the slow corner (run 11), so the flat skew leaves about 0.05 ns
-for the offsets between the four partition clock pins and for the top's
-registers, whose window must sit inside the partitions'. The tree builder
-balances the top's registers against the insertion that the partition's
-view gives for its clock pin, the latest of its registers. Four delay
-buffers of about 0.105 ns come off the head of every top branch after the
-tree is built.
+10.6 ECO clock steps
+--------------------
 
-At the top the tree builder makes two trees from the port: a register tree
-behind one delay chain, and a macro tree for the partition clock pins, on
-whose leaves it hangs the top's clock gates, each with a delay chain of its
-own. A path between registers under different chains shares only the port,
-so the derates take the whole insertion of about 4 ns late at one end and
-early at the other and clock reconvergence pessimism removal gives nothing
-back (0.93 ns of skew on run 12b's worst top path). Every clock gate that
-the port drives through buffers therefore moves onto the register tree,
-fed by a copy of the tree buffer whose arrival plus the gate's own branch
-latency meets the mean arrival of the tree's flip-flops, with delay buffers
-beside the gate for the rest, so that gated and ungated registers share the
-register tree down to the copied buffer and its delay chain with it. Gates
-of ``clk_laser`` and gates behind another gate stay where they are. The
-delay chains that served only the gates are removed.
+The ECO keeps the planned trees and changes them only where the routed
+parasitics show work. Its clock steps are listed in the following table
+with what they did in run 19, on the tree builder's trees, and in the
+partition of trial 20d, on the planned ones. The top's figures of the
+release run are in its record.
 
-On the routed database the top's first ECO round brings the partition pins
-within 0.015 ns of the latest by a smaller leaf buffer on an early pin, and
-shortens the top's late branches to 0.15 ns above their median by taking out
-delay buffers that serve only them, the gates' own included. In run 13 the
-top's setup closed this way (+0.091 ns at sign-off, where the worst path got
-0.45 ns of pessimism back), but the flat skew was 0.750 ns at the slow
-corner. The top's registers spread over 3.806 to 4.418 ns of late arrival
-and each partition over 0.56 ns. Two causes dominate. The gate delay that
-the partition's ECO puts ahead of the output stage's clock gate makes those
-registers the partition's latest by about 0.1 ns, and the copied tree
-buffers of the top's gates drive 200 to 1,500 um of wire, which the clock
-stage estimates at 0.1 ns a mm but which routing makes slower where a copy
-hangs on a loaded net (0.23 to 0.25 ns of cell delay on the correlator's
-gates against 0.15 ns elsewhere).
+=========================== ========= ========================================== ==================
+step                        level     action                                     run 19 / trial 20d
+=========================== ========= ========================================== ==================
+gate delay                  both      delay ahead of a clock gate whose enable   2 cells / 0
+                                      misses setup (``gate_skew.tcl``)
+partition pin balance       top       a pin buffer one size down on a pin more   see the records
+                                      than 0.015 ns early, first round
+clock window                both      delay cells ahead of a gate, early         8 cells / 0
+                                      registers or a partition pin, to the
+                                      window below the latest arrival
+leaf split                  both      a leaf driver over the fanout limit or     1 / 0
+                                      0.22 ns of slew split in two
+register move               both      a register on a branch net moved to the    0 / 0
+                                      nearest leaf net of its branch
+=========================== ========= ========================================== ==================
 
-The ECO therefore holds the late arrivals at the slow corner to a clock
-window below the latest one. A group is the registers behind one clock gate
-or on one leaf net, and at the top each partition as a whole. A group that
-starts more than the window before the latest arrival gets delay buffers in
-series ahead of its gate, its early registers or its partition clock pin,
-each timed in the session, as long as the group's own latest arrival stays
-at or below the latest one. Delay only moves groups later, so the insertion
-does not rise. The partition holds its window of 0.45 ns in its own ECO,
-after the gate delay. The top holds 0.52 ns in its second round, on a flat
-table of both levels' arrivals from the first round's routes and the
-partition's final database, in place of the two balance steps. The 0.08 ns
-below the limit covers the difference between the flow's extraction and
-sign-off's and the routing of the new buffers. In run 14 the flat skew was
-0.507 ns at the slow corner (0.320 ns typical, 0.239 ns fast) with an
-insertion of 4.225 ns, each partition spanning 0.477 ns and the top's
-registers 0.411 ns.
+The clock window holds the late arrivals at the slow corner to a window
+below the latest one. A group is the registers behind one clock gate or on
+one leaf net, and at the top each partition as a whole. A group that starts
+more than the window before the latest arrival gets delay buffers in series
+ahead of its gate, its early registers or its partition clock pin, each
+timed in the session, as long as the group's own latest arrival stays at or
+below the latest one. Delay only moves groups later, so the insertion does
+not rise. The partition holds 0.30 ns in its own ECO. The top holds 0.37 ns
+in its second round, on a flat table of both levels' arrivals from the first
+round's routes and the partition's final database. The release 1.2 trees
+needed a third step, which took delay buffers out of the top's late
+branches, and it left the flow with them.
 
 Sign-off holds every flip-flop clock pin to 150 ps at the typical corner as
-well as to 0.4 ns at the slow one. The ECO sizes or splits a leaf driver
-whose flip-flop pins pass 0.22 ns at the slow corner, which covers leaf nets,
-whose typical slew is 0.75 to 0.80 of the slow one (run 15: 142.5 ps at
-most in the partition). The tree builder also hangs a register now and then
-on a branch net among the inputs of leaf buffers, at the end of a long trunk
-wire. Such a slew is mostly wire and keeps 0.84 of its slow value at the
-typical corner: ``channel_delay_data[53]`` read 0.186 ns and 155.7 ps (run
-15b). Its pin is held to 0.150 / 0.84 = 0.18 ns less 0.03 ns, because the
-flow scales the extracted capacitance to sign-off's corner but not the
-resistance, so 0.15 ns; above it the ECO moves the register to the net of
-the nearest leaf buffer on its branch, where its neighbours are clocked.
+well as to 0.4 ns at the slow one. The leaf split covers leaf nets, whose
+typical slew is 0.75 to 0.80 of the slow one (run 15: 142.5 ps at most in
+the partition), by splitting a leaf driver whose flip-flop pins pass
+0.22 ns at the slow corner. A register on a branch net, at the end of a
+long trunk wire, keeps 0.84 of its slow slew at the typical corner
+(``channel_delay_data[53]`` read 0.186 ns and 155.7 ps in run 15b), so its
+pin is held to 0.150 / 0.84 = 0.18 ns less 0.03 ns for the resistance that
+the flow does not scale, and above 0.15 ns the register moves.
 
 11 Power
 ========
