@@ -88,12 +88,20 @@ targets:
 | `make early` | `signoff run --early` on both levels |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, after `make signoff` |
 | `make signoff-reset-start` | the six random-start reset runs of `reset_start_tb` on both levels' final netlists, as `make signoff` runs them |
-| `make signoff-gate-offset` | the column gap between each clock gate and its root buffer on the partition's clock-stage database (not part of `make signoff`) |
+| `make signoff-gate-offset` | the column gap between each clock gate and its root buffer on both levels' final databases, as `make signoff` runs it |
+
+Both levels build their clock trees by plan (`flow/lib/clock_plan.tcl`,
+the specification's section 10): spines, taps, fanout trees of at most
+eight sinks a group, gates at their registers' mean place with their root
+buffer abutting, and delay cells that balance the groups, all found by
+query from the floorplan. `scripts/analysis/clock_picture.tcl` draws the
+placed clock cells and nets of a database, and
+`scripts/analysis/clock_report.tcl` gives the insertion by segment, the
+clock cells, the hold cells, the arrival spread and the clock power.
 
 Each level's flow ends in a scripted closure stage on the routed database
 (`flow/lib/eco.tcl`, `make eco-<level>`). It reads the routed parasitics;
-in the top's first round it takes delay buffers out of clock branches that
-routing made late (`flow/lib/clock_balance.tcl`); it puts clock buffers ahead of clock
+in the top's first round it brings the partition clock pins together; it puts clock buffers ahead of clock
 gates whose enable misses setup (`flow/lib/gate_skew.tcl`); it delays
 register groups that arrive early into the level's clock window
 (`flow/lib/clock_trim.tcl`), on the partition's own arrivals and, in the
@@ -120,7 +128,8 @@ The project's own checks, each with a target that runs it on a bad input and
 must see it fail, cover what the sign-off command does not measure: flat
 timing over both levels in every mode and corner, flat clock skew and
 insertion, clock-tree pin slew, partition utilization and channel widths, the
-clock trunk rule in every routed database, TopMetal2 spacing, the derates as
+clock trunk rule in every routed database, the gap between each clock gate
+and its root buffer in both levels' final databases, TopMetal2 spacing, the derates as
 the timer reads them, the top's timing model against flat timing, a scan
 shift simulation through every chain and a four-state reset simulation in
 Icarus.
