@@ -940,7 +940,8 @@ release run are in its record.
 step                        level     action                                     run 19 / trial 20d
 =========================== ========= ========================================== ==================
 gate delay                  both      delay ahead of a clock gate whose enable   2 cells / 0
-                                      misses setup (``gate_skew.tcl``)
+                                      has less than 0.15 ns of setup slack
+                                      (``gate_skew.tcl``)
 partition pin balance       top       a pin buffer one size down on a pin more   see the records
                                       than 0.015 ns early, first round
 clock window                both      delay cells ahead of a gate, early         8 cells / 0

@@ -187,8 +187,11 @@ if {[info exists partition_pin_balance] && $clock_table eq ""} {
 # ----------------------------------------------------------------------------
 # Clock delay ahead of late clock-gate enables
 # ----------------------------------------------------------------------------
+# A gate's enable is held to 0.15 ns of setup slack, above the partition's
+# worst sign-off slack of release 1.2 (+0.113 ns) by more than the few
+# picoseconds between the flow's extraction and sign-off's.
 source flow/lib/gate_skew.tcl
-if {[catch {eco_gate_skew sg13g2_buf_4 0.10 3} result]} {
+if {[catch {eco_gate_skew sg13g2_buf_4 0.15 3} result]} {
   puts "eco: clock delay ahead of gates failed, gates left as routed: $result"
   puts $::errorInfo
 } else {

@@ -3,12 +3,13 @@
 # ============================================================================
 # Sourced by the ECO stage, with the routed parasitics read. A clock gate's
 # clock pin sits ahead of its registers' leaf buffers, so its enable has
-# less of the cycle than the registers' own inputs. Where the enable misses
-# setup, as the partition's fft_tready does into the output stage's gate
-# (run 08: -0.109 ns, the enable comes from an input whose budget counts
-# from one of the latest registers), clock buffers go in series ahead of the
-# gate's clock pin, beside the gate, until the estimated slack has the
-# margin. The registers behind the gate are clocked later by the same amount:
+# less of the cycle than the registers' own inputs. Where the enable's
+# slack is under the margin, as the partition's fft_tready is into the
+# output stage's gate (run 08: -0.109 ns; trial 20d, on the planned tree:
+# +0.046 ns at sign-off, the worst path of the partition; the enable comes
+# from an input whose budget counts from the registers' mean arrival),
+# clock buffers go in series ahead of the gate's clock pin, beside the
+# gate, until the estimated slack has the margin. The registers behind the gate are clocked later by the same amount:
 # their outputs lose it and their inputs gain it, and the ECO's hold repair,
 # which follows, covers the hold that their inputs lose. A gate takes at
 # most max_buffers.
@@ -25,7 +26,7 @@ proc gate_skew_slack {pin} {
 proc eco_gate_skew {buffer margin max_buffers} {
   set block [flow_block]
   set gates {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -slack_max $margin] {
     set pin [get_property $path_end endpoint]
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} continue
