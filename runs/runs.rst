@@ -96,6 +96,12 @@ run level                      stage reached  WNS ns  TNS ns  hold ns overflow  
 19  enping_scp                 routed         -0.020  -0.03   -0.052  --         0     --
 19  enping_scp                 ECO, round 1   +0.085  0.00    -0.005  --         0     --
 19  enping_scp                 ECO, round 2   +0.087  0.00    +0.049  --         0     550,977
+20a scp_channel, planned trees clock tree     +0.031  0.00    +0.007  --         --    462,794
+20b enping_scp, planned trees  clock tree     -0.002  -0.00   +0.029  --         --    517,456
+20b enping_scp                 global route   -0.090  -0.55   +0.003  0          --    519,504
+20c scp_channel, first version ECO            +0.002  0.00    -0.008  --         0     465,078
+20d scp_channel, reviewed      global route   -0.009  -0.01   +0.024  0          --    463,476
+20d scp_channel                ECO            +0.014  0.00    +0.046  --         0     464,847
 === ========================== ============== ======= ======= ======= ========== ===== =============
 
 Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
@@ -107,8 +113,12 @@ Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
 ``13_worst_paths.rst``, ``14_clean_signoff.rst``, ``14_worst_paths.rst``,
 ``15_clean_signoff.rst``, ``16_clean_signoff.rst``, ``16_worst_paths.rst``,
 ``17_clean_signoff.rst``, ``17_worst_paths.rst``, ``18_clean_signoff.rst``,
-``18_worst_paths.rst``, ``19_clean_signoff.rst`` and ``19_worst_paths.rst``.
-Run 19 is the clean run of release 1.2, with the partition clock pins
+``18_worst_paths.rst``, ``19_clean_signoff.rst``, ``19_worst_paths.rst``
+and ``20_clock_plan.rst``. Run 20 holds the trials of the planned clock
+trees on copies of run 19's build: 20a and 20b are the partition's and the
+top's clock stages alone on run 19's placement (20b with trial 20c's
+partition views), 20c the partition's flow with the first version and 20d
+``make signoff`` with the reviewed one, stopped before the top. Run 19 is the clean run of release 1.2, with the partition clock pins
 reached at the trunk width and the random-start reset runs inside ``make
 signoff``; its overflow is from a rerun of the global router on each
 level's route-stage database (run 19 record). Run 18 is the clean run of
