@@ -20,6 +20,28 @@
 
 source flow/lib/clock_share.tcl
 
+# Clock instances from the net of a register's clock pin up to the clock
+# port: each entry is an instance name
+proc trim_path {net} {
+  set path {}
+  for {set level 0} {$level < 200} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    lappend path [$inst getName]
+    set input [$inst findITerm [expr {[regexp {gcp} [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $path
+}
+
 # Pin names as the database and get_pins take them, with escaped brackets
 proc trim_name {name} {
   return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
@@ -92,7 +114,7 @@ proc trim_groups {arrivals} {
     }
     set net [$iterm getNet]
     set key ""
-    foreach name [balance_path $net] {
+    foreach name [trim_path $net] {
       if {[regexp {gcp} [[[$block findInst $name] getMaster] getName]]} {
         set key gate:$name
         dict set kinds $key [list gate $name]
