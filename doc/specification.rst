@@ -741,8 +741,8 @@ delay cells in series at its input, at most six. Each cell is chosen from
 on placement estimates, as the one that reaches the need with the least
 excess, or else the largest that keeps the group at or below the latest
 arrival. Delay only moves a group later, so the insertion does not rise.
-The cells are placed at the pin that they delay, so a register tap's cells
-stand at the tap on its spine.
+The cells are held on the free sites nearest to the pin that they delay,
+so a register tap's cells stand near the tap on its spine.
 
 Delay cells and buffers scale differently between corners, and the window
 is set at the slow corner only. In trial 20a the partition's registers
@@ -812,9 +812,17 @@ the clock stage at the places above, on the nearest free row sites in the
 row's orientation, clear of the macros' halos and hard blockages, and are
 then held with the placement status ``FIRM``. Every later legalization (the
 clock stage's, the route stage's and the ECO's) and the clock stage's
-mirroring pass leave such cells where they are. Tree buffers are placed at
-their group's mean place and delay cells at the pin that they delay, and
-both are legalized.
+mirroring pass leave such cells where they are. Delay cells are held the
+same way, on the free sites nearest to the pin that they delay. Tree
+buffers are placed at their group's mean place and legalized.
+
+Held cells of different groups keep four sites (four Metal4 tracks) apart
+in their own row and in the rows above and below. Where legalization had
+packed a delay chain against its tap, or two gate pairs stood in
+neighbouring rows, the trunk pass found no free Metal4 column between the
+pins of two trunk nets and left the group (trial 20e: 19 groups in the
+partition's final database without the gap, 3 with it). A gate and its
+root buffer, and an RTL gate and its spine driver, abut as one pair.
 
 A gate and the buffer that its output drives are placed as one pair, the
 buffer abutting the gate on the east, so that the buffer's ``A`` columns lie

@@ -55,6 +55,7 @@ proc clock_suffix {name} {
 # macros, with a halo in um for each master that has one
 proc clock_plan_start {halos} {
   set ::clock_taken {}
+  set ::clock_held {}
   foreach blockage [[flow_block] getBlockages] {
     if {[$blockage isSoft]} continue
     set box [$blockage getBBox]
@@ -70,10 +71,23 @@ proc clock_plan_start {halos} {
   }
 }
 
+# Held clock cells of different groups keep four sites (four Metal4 tracks)
+# apart, in their own row and in the rows above and below. Cells that abut
+# or stack leave the trunk pass no free Metal4 column between the pins of
+# two trunk nets.
+set clock_cell_gap 4
+
 proc clock_free {x0 y0 x1 y1} {
   foreach box $::clock_taken {
     lassign $box a0 b0 a1 b1
     if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
+      return 0
+    }
+  }
+  set gap [expr {$::clock_cell_gap * [[lindex [[flow_block] getRows] 0] getSpacing]}]
+  foreach box $::clock_held {
+    lassign $box a0 b0 a1 b1
+    if {$x0 - $gap < $a1 && $a0 < $x1 + $gap && $y0 <= $b1 && $b0 <= $y1} {
       return 0
     }
   }
@@ -109,7 +123,7 @@ proc clock_place {insts x y} {
         if {$candidate < 0 || $candidate > $last} continue
         set x0 [expr {[$box xMin] + $candidate * $step}]
         if {![clock_free $x0 [$box yMin] [expr {$x0 + $width}] [$box yMax]]} continue
-        lappend ::clock_taken [list $x0 [$box yMin] [expr {$x0 + $width}] [$box yMax]]
+        lappend ::clock_held [list $x0 [$box yMin] [expr {$x0 + $width}] [$box yMax]]
         foreach inst $insts {
           $inst setOrient [$row getOrient]
           $inst setLocation $x0 [$box yMin]
@@ -377,7 +391,12 @@ proc clock_pad {iterm need room {estimate 0}} {
       }
     }
     if {$best eq ""} break
-    clock_pad_insert $iterm [lindex $best 0] ${name}_$count
+    set pad [clock_pad_insert $iterm [lindex $best 0] ${name}_$count]
+
+    # The chosen cell is held near the pin at the cell gap, because
+    # legalization packs a chain against the tap or gate that it delays.
+    lassign [$iterm getAvgXY] found x y
+    clock_place [list $pad] $x $y
     if {$estimate} {
       estimate_parasitics -placement
     }
