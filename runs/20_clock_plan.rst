@@ -366,10 +366,36 @@ trial was stopped before the top was built: the clock library was edited
 during the run, and the content stamps then rebuilt the partition's clock
 stage under the top's make.
 
+Trial 20e, held clock cells apart
+---------------------------------
+
+After release 1.3's commit, the groups that trial 20d's trunk pass left
+were traced to the planned placement. Legalization packed each delay chain
+against the tap or gate that it delays, gate pairs stood in neighbouring
+rows, and a tap abutted its spine's driver, so the pins of two trunk nets
+had no free Metal4 column between them. Held cells of different groups
+now keep four sites apart in their own row and the rows above and below,
+and delay cells are held too (commit ``1ce0cd2``). The partition ran again
+from its clock stage through its ECO on a copy of trial 20d's build, with
+the ECO of release 1.3. The trunk pass left 3 groups in the final database
+against 19, 26.31 um of 39.46 mm off the rule against 126.10 um of
+38.06 mm::
+
+   trunk access: 1 groups left: no stack fits on the pin: another trunk net
+   trunk access: 2 groups left: no grid path fits
+
+The clock stage gave 1.535 to 1.750 ns at the slow corner (spread
+0.215 ns) and the ECO +0.190 ns of setup and +0.050 ns of hold at the fast
+corner's derates. The wire from delay cells to the pins they delay grew
+from 934 to 2,126 um, one cell standing 182 um from its pin. A second
+version, which let a cell take the next row before a far site in its own
+row, left 9 groups and was dropped. The top has not run with the rule, and
+it is not in release 1.3.
+
 What went unchecked
 ===================
 
-* No trial is a sign-off, and trial 20d built no top.
+* No trial is a sign-off, and trials 20d and 20e built no top.
 * The trials' clock-stage figures rest on placement estimates.
 * Trial 20b's top stood on run 19's placement, which was made against run
   19's partition views.

@@ -102,6 +102,7 @@ run level                      stage reached  WNS ns  TNS ns  hold ns overflow  
 20c scp_channel, first version ECO            +0.002  0.00    -0.008  --         0     465,078
 20d scp_channel, reviewed      global route   -0.009  -0.01   +0.024  0          --    463,476
 20d scp_channel                ECO            +0.014  0.00    +0.046  --         0     464,847
+20e scp_channel, cell gap      ECO            +0.190  0.00    +0.050  --         0     465,323
 === ========================== ============== ======= ======= ======= ========== ===== =============
 
 Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
@@ -117,8 +118,10 @@ Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
 and ``20_clock_plan.rst``. Run 20 holds the trials of the planned clock
 trees on copies of run 19's build: 20a and 20b are the partition's and the
 top's clock stages alone on run 19's placement (20b with trial 20c's
-partition views), 20c the partition's flow with the first version and 20d
-``make signoff`` with the reviewed one, stopped before the top. Run 19 is the clean run of release 1.2, with the partition clock pins
+partition views), 20c the partition's flow with the first version, 20d
+``make signoff`` with the reviewed one, stopped before the top, and 20e the
+partition with held clock cells kept apart, after release 1.3's commit.
+Run 19 is the clean run of release 1.2, with the partition clock pins
 reached at the trunk width and the random-start reset runs inside ``make
 signoff``; its overflow is from a rerun of the global router on each
 level's route-stage database (run 19 record). Run 18 is the clean run of
