@@ -389,8 +389,12 @@ The clock stage gave 1.535 to 1.750 ns at the slow corner (spread
 corner's derates. The wire from delay cells to the pins they delay grew
 from 934 to 2,126 um, one cell standing 182 um from its pin. A second
 version, which let a cell take the next row before a far site in its own
-row, left 9 groups and was dropped. The top has not run with the rule, and
-it is not in release 1.3.
+row, left 9 groups and was dropped. The top's clock stage alone ran with
+the rule on run 21's placement and partition views and gave the same
+figures as run 21's (partition pins at 0.702 ns, two delay cells ahead of
+the register spine, setup +0.026 ns and hold +0.029 ns after its repair).
+The top's routing and ECO have not run with the rule, and it is not in
+release 1.3.
 
 What went unchecked
 ===================

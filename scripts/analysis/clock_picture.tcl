@@ -72,7 +72,7 @@ foreach pass {leaf trunk} {
         set driver $inst
         continue
       }
-      lappend loads $inst
+      lappend loads $iterm
       if {![regexp {^sg13g2_(buf_|inv_|dlygate|slgcp_|lgcp_)} [[$inst getMaster] getName]] &&
           ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
         set leaf 1
@@ -83,7 +83,7 @@ foreach pass {leaf trunk} {
     set width [expr {$leaf ? 0.8 : 2.0}]
     lassign [centre $driver] dx dy
     foreach load $loads {
-      lassign [centre $load] lx ly
+      lassign [$load getAvgXY] found lx ly
       lassign [point $dx $dy] x1 y1
       lassign [point $lx $ly] x2 y2
       puts $out [segment $x1 $y1 $x2 $y2 $width $colour]
