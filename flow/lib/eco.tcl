@@ -288,25 +288,28 @@ proc eco_split_clock_net {net} {
   $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
   $twin setPlacementStatus PLACED
 
-  # The original buffer moves to the middle of the sinks that it keeps, since
-  # the tree builder sometimes leaves a leaf buffer far from its sinks
-  set kept [lrange $points 0 [expr {[llength $points] / 2 - 1}]]
-  set sum_x 0
-  set sum_y 0
-  foreach point $kept {
-    incr sum_x [lindex $point 1]
-    incr sum_y [lindex $point 2]
+  # The original buffer moves to the middle of the sinks that it keeps,
+  # unless the clock stage holds it at its planned place
+  if {[$driver getPlacementStatus] ne "FIRM"} {
+    set kept [lrange $points 0 [expr {[llength $points] / 2 - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach point $kept {
+      incr sum_x [lindex $point 1]
+      incr sum_y [lindex $point 2]
+    }
+    $driver setLocation [expr {$sum_x / [llength $kept]}] [expr {$sum_y / [llength $kept]}]
+    dict set ::eco_moved $name 1
   }
-  $driver setLocation [expr {$sum_x / [llength $kept]}] [expr {$sum_y / [llength $kept]}]
-  dict set ::eco_moved $name 1
   puts "eco: $name split, [llength $moved] of [llength $sinks] sinks on ${name}_$suffix"
   return [llength $moved]
 }
 set ::eco_moved {}
 set ::eco_split_count 0
 
-# The tree builder leaves a few buffers of gated branches with more sinks
-# than the kit's fanout limit of 8.
+# A clock net can pass the kit's fanout limit of 8 once the antenna repair
+# has put diodes on it: in run 21 the top's register spine held eight taps
+# and a diode.
 set split 0
 foreach net [[flow_block] getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] <= 9} continue
