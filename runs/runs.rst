@@ -103,6 +103,11 @@ run level                      stage reached  WNS ns  TNS ns  hold ns overflow  
 20d scp_channel, reviewed      global route   -0.009  -0.01   +0.024  0          --    463,476
 20d scp_channel                ECO            +0.014  0.00    +0.046  --         0     464,847
 20e scp_channel, cell gap      ECO            +0.190  0.00    +0.050  --         0     465,323
+21  scp_channel, planned trees global route   -0.011  -0.02   +0.013  0          --    463,679
+21  scp_channel                ECO            +0.190  0.00    +0.050  --         0     465,323
+21  enping_scp, planned trees  clock tree     +0.006  0.00    +0.017  --         --    513,457
+21  enping_scp                 global route   -0.088  -0.83   +0.005  0          --    515,417
+21  enping_scp                 routed         +0.299  0.00    -0.310  --         0     --
 === ========================== ============== ======= ======= ======= ========== ===== =============
 
 Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
@@ -115,7 +120,9 @@ Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
 ``15_clean_signoff.rst``, ``16_clean_signoff.rst``, ``16_worst_paths.rst``,
 ``17_clean_signoff.rst``, ``17_worst_paths.rst``, ``18_clean_signoff.rst``,
 ``18_worst_paths.rst``, ``19_clean_signoff.rst``, ``19_worst_paths.rst``
-and ``20_clock_plan.rst``. Run 20 holds the trials of the planned clock
+``20_clock_plan.rst`` and ``21_planned_trees.rst``. Run 21 is the first
+clean run of the planned trees; its top stopped in the first ECO round
+(run 21 record), so it is no release. Run 20 holds the trials of the planned clock
 trees on copies of run 19's build: 20a and 20b are the partition's and the
 top's clock stages alone on run 19's placement (20b with trial 20c's
 partition views), 20c the partition's flow with the first version, 20d
@@ -137,7 +144,12 @@ its route stage on run 15's build folder. Row 13t is a clock-stage trial on run 
 placement with the gates moved and two delay buffers trimmed. In run 09 the partition's first row is a start
 that was stopped (synthesis without clock gates on the ``fft_tready``
 enables), and the top's global route stopped with seven overflowed cells. The pictures
-``scp_channel_placed.png`` and ``enping_scp_placed.png`` are from runs 03 and 11. ``scp_channel_routed.png``
+``scp_channel_placed.png`` and ``enping_scp_placed.png`` are from runs 03 and 11.
+``scp_channel_clock.png`` and ``enping_scp_clock.png`` show the placed clock
+cells and nets of run 21's clock stages (trunk nets red, leaf nets grey,
+gates blue, delay cells orange), drawn by
+``scripts/analysis/clock_picture.tcl`` and converted with ``convert
+-density 72 -resize 1200x -colors 64``. ``scp_channel_routed.png``
 and ``enping_scp_routed.png`` are from run 19, made by
 ``flow/lib/image.tcl`` on each level's final database (as ``make
 routed-image-scp_channel routed-image-enping_scp`` runs it) and reduced to

@@ -23,6 +23,16 @@ of the top's 69.0 mm off Metal4 and Metal5 (release 1.1: 66.1 um and 110.8
 um, release 1.0: 1.30 mm and 4.77 mm). See the sections on the three
 releases below and the run 19 record.
 
+Since release 1.2 both levels build their clock trees by plan (the
+specification's section 10, reviewed before the flow followed it). Run 21,
+the first clean run of that flow, signed off the partition (`SIGNOFF PASS
+scp_channel`, setup +0.220 ns, hold +0.041 ns, against +0.113 and +0.028 ns
+in release 1.2) with its latest register 2.09 ns from its pin against 3.47
+ns, 390 hold cells against 606, and 27% of its power in the clock tree
+against 44%. The top's first ECO round of that run stopped
+in the global router's antenna repair (signal 11), so the top was not
+finished and release 1.3 is not recorded (run 21 record).
+
 The RTL is frozen at commit `da7c484` (the segment-buffer fix). Later RTL
 changes need a reason from a report, a review or a failing test. The outlines
 are fixed in the specification: partition 2,380 x 560 um, top 3,331 x 2,340 um.
@@ -34,7 +44,7 @@ measured figure and the run that gave it. Run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, partition | 7.14 ns | sign-off setup +0.113 ns, hold +0.028 ns (`SIGNOFF PASS scp_channel`) | run 19 |
+| clk_core period, partition | 7.14 ns | sign-off setup +0.220 ns, hold +0.041 ns (`SIGNOFF PASS scp_channel`, planned clock trees); +0.113 and +0.028 ns in release 1.2 (run 19) | run 21 |
 | clk_core period, top | 7.14 ns | sign-off setup +0.132 ns, hold +0.049 ns (`SIGNOFF PASS enping_scp`) | run 19 |
 | Sustained throughput per channel | 140 MS/s | 140.06 MS/s | bench `+test=workload`, run 19 |
 | Partition utilization | 53% | 52.77% routed | run 19 |
@@ -48,7 +58,7 @@ measured figure and the run that gave it. Run records are in `runs/`.
 | Four-state reset simulation | no unknown control output | passes on the final netlists | run 19 |
 | Clock pin slew at the typical corner | 150 ps | 134.1 ps (partition), 71.9 ps (top) at sign-off | run 19 |
 | Clock-tree pin slew | 0.4 ns | 0.36 ns flat at the slow corner | run 19 |
-| Clock trunk rule | all trunk length | 66.1 um of 45.0 mm (partition) and 73.6 um of 69.0 mm (top) off Metal4 and Metal5 in the final databases, none below the trunk width (not met) | run 19 |
+| Clock trunk rule | all trunk length | 26.3 um of 39.5 mm in the partition's final database (run 21, 3 groups) and 73.6 um of 69.0 mm in the top's (run 19), off Metal4 and Metal5, none below the trunk width (not met) | runs 21 and 19 |
 | Static IR drop, partition | 2% of 1.08 V | 0.063% (0.76 mV) VDD, 0.052% VSS, ideal supplies on its 144 VSS and 141 VDD TopMetal1 pin shapes | run 19 |
 | Static IR drop, top | 1% of 1.08 V | 0.110% (1.31 mV) VDD, 0.084% VSS, ideal supplies on its 96 VSS and 93 VDD TopMetal2 pin shapes | run 19 |
 | DRC and LVS | clean | both levels clean, the top with the partition as a black box that passed its own | run 19 |
