@@ -173,7 +173,10 @@ holds in place (``clknet_tap_registers_gates_0_0_0``,
 ``clknet_tap_registers_gates_1``, ``clknet_tap_registers_gates_2_0_1``)
 and two fanout nets, each at a Via1 with a partial ratio of 0.17 to 0.33
 against a cumulative requirement of 0.00. The same crash stopped trial 19e
-on a trunk net that needed a diode. Its cause inside the router was not
+on a trunk net that needed a diode. The first round ran again by hand on
+the run's routed database with every held clock cell released to
+``PLACED`` just before the repair, and crashed the same way (exit 139), so
+the held placement is not its cause. Its cause inside the router was not
 traced.
 
 What went unchecked
