@@ -176,8 +176,10 @@ against a cumulative requirement of 0.00. The same crash stopped trial 19e
 on a trunk net that needed a diode. The first round ran again by hand on
 the run's routed database with every held clock cell released to
 ``PLACED`` just before the repair, and crashed the same way (exit 139), so
-the held placement is not its cause. Its cause inside the router was not
-traced.
+the held placement is not its cause. A second rerun with ``repair_antennas
+-jumper_only`` did not crash, but left the same five nets over the ratio
+after each round, so the crash lies in the diode insertion and jumpers do
+not repair these nets. Its cause inside the router was not traced.
 
 What went unchecked
 ===================
