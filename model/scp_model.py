@@ -5,7 +5,6 @@
 
 import math
 import os
-import re
 import sys
 
 import numpy as np
@@ -14,9 +13,9 @@ import numpy as np
 # Constants
 # -----------------------------------------------------------------------------
 
-# The tap count is read from the RTL package, so that the model follows it
-PACKAGE_PATH    = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "scp_pkg.sv")
-INTERP_TAPS     = int(re.search(r"localparam int INTERP_TAPS\s*=\s*(\d+);", open(PACKAGE_PATH).read()).group(1))
+# Four taps, set here and never read from the RTL, so that the bench fails
+# on an RTL with another tap count
+INTERP_TAPS     = 4
 TAPS_BEFORE     = (INTERP_TAPS - 1) // 2
 TAPS_AFTER      = INTERP_TAPS - 1 - TAPS_BEFORE
 CHANNELS        = 4

@@ -4,7 +4,7 @@
 package scp_pkg;
 
   // Sizing
-  localparam int INTERP_TAPS = 2;
+  localparam int INTERP_TAPS = 4;
 
   // Sample formats
   localparam int ADC_WIDTH    = 12;

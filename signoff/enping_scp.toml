@@ -168,11 +168,6 @@ text   = ["end else if (advance) begin"]
 reason = "the channel copy runs on pipeline_clk, which passes an edge only while advance is high, and the reference copy has advance tied high"
 
 [[coverage.exclude]]
-module = "resampler"
-text   = ["if ((value[SUM_WIDTH-OUTPUT_SHIFT-1:15] == '0)", "return value[SUM_WIDTH-OUTPUT_SHIFT-1] ? 16'sh8000 : 16'sh7FFF;"]
-reason = "at INTERP_TAPS = 2 both Lagrange weights are non-negative and sum to 1.0, so a 12-bit sample times 16 always fits in 16 bits; the limit is reachable only with four or more taps"
-
-[[coverage.exclude]]
 module = "segment_buffer"
 text   = ["if (clear_leave) begin"]
 reason = "READ_CLEAR follows sweep_done, which needs the tlast beat accepted, so the skid FIFO is empty and advance is high in every READ_CLEAR cycle"
