@@ -76,7 +76,7 @@ output_ns = [0.0, 4.64]
 
 [[timing.port]]
 name      = "status_*"
-output_ns = [0.0, 3.5]
+output_ns = [0.0, 3.57]
 
 [[timing.port]]
 name       = "scan_*"
