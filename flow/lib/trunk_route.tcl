@@ -129,6 +129,25 @@ if {[check_antennas -report_file $stage_dir/antenna.rpt]} {
 }
 set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "trunk access: $antenna_nets nets over the antenna ratio"
+
+# ----------------------------------------------------------------------------
+# Diode names
+# ----------------------------------------------------------------------------
+# The antenna repair names its diodes ANTENNA_<n> from the first free number
+# on, and crashes when a later number is taken (signal 11 in setDiodeLoc,
+# the top's ECO in run 21). The diodes that this stage removes leave such
+# gaps, so every diode leaves that series before the database is saved.
+set diode_index 0
+set renamed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ANTENNA_* [$inst getName]]} continue
+  while {[[ord::get_db_block] findInst "antenna_diode_$diode_index"] ne "NULL"} {
+    incr diode_index
+  }
+  $inst rename "antenna_diode_$diode_index"
+  incr renamed
+}
+puts "trunk access: $renamed diodes renamed"
 flow_save routed
 
 # ----------------------------------------------------------------------------
