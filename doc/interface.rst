@@ -32,7 +32,7 @@ port                      dir   width  clock     function
 ``status_crc_error``      out   1      clk_core  sticky, a configuration packet had a bad CRC
 ``status_marker_error``   out   1      clk_core  sticky, a hop was ignored
 ``status_sweep_active``   out   1      clk_core  a sweep is active in ``clk_core``
-``status_segment``        out   6      clk_core  ``laser_segment`` of the current segment, 0 at a sweep start
+``status_segment``        out   6      clk_core  ``laser_segment`` of the current segment, 0 at a sweep start, held in the flyback
 ``scan_in``               in    21     both      scan chain inputs
 ``scan_out``              out   21     both      scan chain outputs
 ``scan_en``               in    1                scan shift enable
@@ -87,7 +87,8 @@ Each link is an AXI4-Stream master with a 32-bit ``tdata``. A beat is
 transferred in a cycle in which both ``tvalid`` and ``tready`` are high. Once
 ``tvalid`` is high, ``tdata`` and ``tlast`` are stable until the beat is
 transferred. While ``tvalid`` is low both hold the last beat's values. Every
-sweep of an enabled channel ends with exactly one beat with ``tlast`` set,
+sweep of an enabled channel that sends a beat ends with exactly one beat
+with ``tlast`` set,
 and beats of two sweeps never share a packet. ``tready`` may change in any
 cycle, and no pattern of it loses or repeats a beat. Each link is independent
 of the others.
@@ -152,8 +153,8 @@ register, queue or link.
        values.
    * - Buffer full and ``tready`` low
      - New samples are dropped and ``status_overflow`` is set. Samples
-       already in the buffer leave in order when ``tready`` returns, and the
-       sweep still ends with ``tlast``. A hop with no sample written since the
+       already in the buffer leave in order when ``tready`` returns, and a
+       sweep that sends a beat still ends with ``tlast``. A hop with no sample written since the
        last segment start is refused with its correction, and the next sweep
        is exact.
    * - Channel disabled at a sweep start while its link is stalled

@@ -75,7 +75,8 @@ values in input samples.
 
 ``laser_sweep`` is high during a sweep and low in the flyback. ``laser_hop`` is
 a one-cycle pulse of ``clk_laser`` at each mode hop, and ``laser_segment`` is
-the index of the segment that starts at that hop. The block recognises three
+the index of the segment that starts at that hop, sampled in the same
+``clk_laser`` cycle as the pulse. The block recognises three
 marker events: sweep start (rising edge of ``laser_sweep``), sweep end
 (falling edge) and hop.
 
@@ -320,11 +321,16 @@ the sweep have been written, or when the sweep's end has been written. The
 minimum lag is ``L_min(O) = O/2 + 64`` (96, 128, 192 and 320), made of ``O/2``
 to reach the load point, 48 cycles of correction latency and 16 cycles of
 pipeline. The read side never starts a sweep before the previous sweep has
-been read completely.
+been read completely. Between two sweeps the read side pauses for P cycles,
+so with full-rate input the flyback must last at least L + P - 1,024 cycles.
+P is at most 64 cycles.
 
 If a sample arrives when 1,024 samples are held, it is dropped and the sticky
-flag ``status_overflow`` of that channel is set. The sweep's output is then
-not defined until its end, but its ``tlast`` is still sent. The next sweep is
+flag ``status_overflow`` of that channel is set. The kept samples written
+before the first drop then leave in order and exactly, except the last
+``O/2 + 15`` of them, and the rest of the sweep until its ``tlast`` is not
+defined.
+A sweep that keeps no sample sends nothing. The next sweep is
 read exactly, because no boundary or correction of the overflowed sweep is
 left in the queues once its end has been read.
 
@@ -333,7 +339,8 @@ left in the queues once its end has been read.
 
 At each join of a sweep the last ``O/2`` samples of the earlier segment and the
 first ``O/2`` samples of the later one are dropped. No samples are dropped at
-the start of a sweep or at its end. ``tlast`` is set on the last kept sample of
+the start of a sweep or at its end. A hop whose segment ends before its
+first strobe is no join. ``tlast`` is set on the last kept sample of
 the sweep. A sweep with no kept sample sends nothing.
 
 5.3 NCO and rotator
@@ -425,7 +432,8 @@ The CRC is CRC-8 with polynomial ``x^8 + x^2 + x + 1`` (0x07), initial value
 first. A packet with a bad CRC is dropped and sets ``status_crc_error``. After
 the sync word the next four valid samples are taken as W1 to W4 whatever their
 value. A packet that has not received W4 when a sweep starts is discarded
-without a flag.
+without a flag. Outside packets, no valid reference sample of the flyback may
+equal the sync word.
 
 6.2 Registers
 -------------
@@ -1087,8 +1095,8 @@ ports                    clock      budget           path inside
 ``fft_chN_tready``       clk_core   input 4.64 ns    port buffer, register-slice enables
 ``status_*``             clk_core   output 3.57 ns   from a register, half the period
 ``scan_in``, ``scan_en``
-``test_mode``            both       input 10 ns      shift mode, at 40 ns
-``scan_out``             both       output 10 ns     shift mode, at 40 ns
+``test_mode``            both       input 16 ns      40% of the 40 ns shift period
+``scan_out``             both       output 16 ns     40% of the 40 ns shift period
 ======================== ========== ================ =================================
 
 With the aging derate the FFT links leave about 2.3 ns of the 7.14 ns period
@@ -1100,25 +1108,29 @@ in the east strip.
 --------------------
 
 Each partition port gets its share of the top budget. The top registers every
-signal into a partition next to that partition's west pins, and the partition
-registers it again at its input stage, so the west pins split the period
-evenly. The FFT link keeps 0.5 ns at the top for the port buffer in the east
-strip and the wire to it.
+signal into a partition, next to that partition's west pins or, for the ADC
+streams, at the west edge across the top column, and the partition registers
+it again at its input stage. The west inputs get 3.5 ns for the top
+register's clock-to-output and the column with its repeaters at the slow
+corner, and the partition keeps 3.43 ns for the wire to its input register.
+The FFT link keeps 0.5 ns at the top for the port buffer in the east strip
+and the wire to it. The test ports get 40% of the shift period at both
+levels, so that the top has the same share for its own chain segments.
 
 ========================== ================ =====================================
 partition ports            budget           derivation
 ========================== ================ =====================================
 ``adc_``, ``rs_``,
 ``seg_``, ``cor_``,
-``cfg_``                   input 3.57 ns    half the period, register to register
+``cfg_``                   input 3.5 ns     top register and column, 3.43 ns inside
 ``fft_tdata``,
 ``fft_tvalid``,
 ``fft_tlast``              output 5.14 ns   4.64 ns at the top plus 0.5 ns
 ``fft_tready``             input 5.14 ns    4.64 ns at the top plus 0.5 ns
 ``status_overflow``        output 3.57 ns   to a top register
 ``scan_in``, ``scan_en``,
-``test_mode``              input 15 ns      shift mode, at 40 ns
-``scan_out``               output 15 ns     shift mode, at 40 ns
+``test_mode``              input 16 ns      40% of the 40 ns shift period
+``scan_out``               output 16 ns     40% of the 40 ns shift period
 ========================== ================ =====================================
 
 13.4 Timing model of the top
@@ -1159,7 +1171,8 @@ model and the testbench need an exact answer.
   take their first sample at ``a1 + 3``, and the first event can be taken at
   ``a1 + 6``. The rest of a sweep that was in progress is flyback to the
   core.
-* Each status flag changes at the edge after its cause. ``STATUS_CLEAR``
+* Each status output changes at the edge after its cause, which is the edge
+  ``c3`` for a marker event and ``d1`` for a forced end. ``STATUS_CLEAR``
   clears the CRC error one edge after its W4 and the marker error two edges
   after. A new error in the same cycle as a clear wins.
 
