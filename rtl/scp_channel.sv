@@ -336,4 +336,35 @@ module scp_channel
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
 
+  // --------------------------------------------------------------------------
+  // Corrections of skipped sweeps
+  // --------------------------------------------------------------------------
+  // The buffer's clock stands still while a disabled channel is idle, so the
+  // buffer never sees the start of a sweep that the channel skips. That
+  // sweep's last correction can arrive after the next sweep has opened, and
+  // the buffer discards it. These registers feed only the assertion below.
+  logic sweep_skipped;
+  logic stray_allowed;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_skipped <= 1'b0;
+      stray_allowed <= 1'b0;
+    end else if (rs_valid_q & seg_sweep_start_q) begin
+      sweep_skipped <= ~cfg_enable_q;
+      stray_allowed <= sweep_skipped;
+    end else if (rs_valid_q & seg_first_q) begin
+      stray_allowed <= 1'b0;
+    end
+  end
+
+  // Every correction of a written sweep finds its hop
+  always_ff @(posedge clk_core) begin
+    if (rst_n) begin
+      assert (!(cor_valid_q && u_segment_buffer.cor_expected == 3'd0 && u_segment_buffer.write_open
+                && !overflow && !stray_allowed && !u_segment_buffer.stray_allowed))
+        else $error("scp_channel: correction with no hop waiting for it");
+    end
+  end
+
 endmodule

@@ -661,35 +661,34 @@ module segment_buffer
                        | (cor_expected != 3'd0)
                        | write_word;
 
-  // Sweeps that the channel did not write
-  // A sweep that the channel skipped (disabled at its start, or refused)
-  // still sends its corrections, and the last one can arrive after the next
-  // sweep has opened. Until that sweep records a hop, a correction with none
-  // waiting is then the skipped sweep's, which the data path discards.
-  logic sweep_skipped;
+  // Sweeps refused for a full queue
+  // A refused sweep still sends its corrections, and its last one can arrive
+  // after the next sweep has opened. Until that sweep records a hop, a
+  // correction with none waiting is the refused sweep's, which the data path
+  // discards. These registers feed only the correction assertion of
+  // scp_channel.
+  logic refused_seen;
   logic stray_allowed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sweep_skipped <= 1'b0;
+      refused_seen  <= 1'b0;
       stray_allowed <= 1'b0;
     end else begin
-      if ((in_sweep_start & ~in_valid) | sweep_refused)
-        sweep_skipped <= 1'b1;
+      if (sweep_refused)
+        refused_seen <= 1'b1;
       else if (sweep_open)
-        sweep_skipped <= 1'b0;
+        refused_seen <= 1'b0;
       if (sweep_open)
-        stray_allowed <= sweep_skipped;
+        stray_allowed <= refused_seen;
       else if (hop_record)
         stray_allowed <= 1'b0;
     end
   end
 
-  // Queue bounds, and every correction of a written sweep after its hop
+  // Queue bounds
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(cor_valid && cor_expected == 3'd0 && write_open && !overflow && !stray_allowed))
-        else $error("segment_buffer: correction with no hop waiting for it");
       assert (!(cor_take && cor_count == QUEUE_FULL))
         else $error("segment_buffer: correction queue overrun");
       assert (!(prefetch_count > 4'(PREFETCH_DEPTH)))
