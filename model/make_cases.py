@@ -866,10 +866,94 @@ def case_queues():
     return case
 
 
+def case_cubic_resampler():
+    case = CaseBuilder("cubic_resampler", seed=22, laser_phase_ps=8761)
+    generator = case.random
+    case.lines(100)
+    case.packet(scp.REG_POS_START, 0x00018000)
+    case.lines(60)
+
+    # Every strobe falls at p = 32, where the outer weights are negative.
+    # Channel 0 and the reference carry a quarter-rate tone past full scale
+    # with a slow tone on top, so that input pairs of one sign between two
+    # of the other drive the resampler past both ends of the 16-bit range.
+    plan = SweepPlan(tones(generator, (0.90, 0.60, 1.30, 2.00, 0.80)), [])
+    for stream in (0, 1):
+        plan.tones[stream] = [Tone(2400, math.pi / 2), Tone(800, 0.05, generator.uniform(0, 2 * math.pi))]
+    case.sweep(plan, (700,))
+    case.lines(150)
+
+    # The saturated reference reaches the outputs only through a correction
+    plan = SweepPlan(tones(generator, (0.85, 0.65, 1.25, 1.95, 0.75)),
+                     random_joins(generator, (0.003, 0.0)))
+    plan.tones[0] = [Tone(2400, math.pi / 2), Tone(800, 0.04, generator.uniform(0, 2 * math.pi))]
+    case.sweep(plan, (560, 560))
+    case.lines(100)
+    case.checkpoint()
+    case.build(trailing=300)
+
+    first, second = case.result.sweeps
+    for name, samples in (("channel 0", first.channel[0]), ("reference", second.reference)):
+        if max(samples) != 32767 or min(samples) != -32768:
+            raise ValueError(f"cubic_resampler: the {name} resampler does not saturate both ways")
+    return case
+
+
+def case_late_correction():
+    case = CaseBuilder("late_correction", seed=23, laser_phase_ps=10487)
+    generator = case.random
+    case.lines(100)
+    case.packet(scp.REG_OVERLAP, 0)
+    case.packet(scp.REG_LAG, 0)
+    case.packet(scp.REG_CTRL, 0x0000000D)
+    case.lines(60)
+
+    # Channel 1 is off for the first sweep and idle since reset. The last
+    # segment ends before its load point, so the join's correction is
+    # computed only after the reference flush. The next sweep, which enables
+    # channel 1, starts 11 or 12 cycles after the sweep end, and channel 1
+    # has opened it when that correction arrives.
+    plan = SweepPlan(tones(generator, (0.95, 0.55, 1.20, 2.10, 0.70)),
+                     random_joins(generator, (0.003,)))
+    case.sweep(plan, (410, 20), fall=False)
+    fall_laser = case.fall_at(case.cursor)
+    end_line = case.event_line(fall_laser)
+    case.packet(scp.REG_CTRL, 0x0000000F)
+
+    rise_laser = fall_laser + 1
+    while case.event_line(rise_laser) < end_line + 11:
+        rise_laser += 1
+    rise_line = case.event_line(rise_laser)
+    if rise_line - end_line > 12:
+        raise ValueError("late_correction: the sweep start is not 11 or 12 cycles after the sweep end")
+    case.lines(rise_line - case.cursor, duty=1.0)
+    second = SweepPlan(tones(generator, (1.10, 0.75, 1.45, 2.25, 0.60)),
+                       random_joins(generator, (-0.002,)))
+    second.start_line = rise_line
+    case.plans.append(second)
+    case.laser_sweep[rise_laser] = 1
+    case.lines(420)
+    case.hop_at(case.cursor, 1)
+    case.lines(430)
+    case.fall_at(case.cursor)
+
+    # Channel 1 sends nothing in the first sweep, so the links are stalled
+    # by a pattern that is not checked for lockstep.
+    case.tready = (scp.TREADY_DROPS, 0, 0)
+    case.lines(100)
+    case.checkpoint()
+    case.build(trailing=500)
+
+    first = case.result.sweeps[0]
+    if not 8 <= len(first.positions[-1]) <= 24:
+        raise ValueError(f"late_correction: the last segment has {len(first.positions[-1])} strobes")
+    return case
+
+
 CASES = (
     case_workload, case_overlap_min, case_overlap_max, case_stalls, case_long_stall,
     case_config, case_overflow_long, case_core_reset, case_laser_reset, case_reset_sweep,
-    case_queues,
+    case_queues, case_cubic_resampler, case_late_correction,
 )
 
 
