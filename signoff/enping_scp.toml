@@ -194,3 +194,23 @@ plusargs = [
   "+test=laser_reset +start=core_first +verilator+rand+reset+2 +verilator+seed+23",
   "+test=config +start=core_first +verilator+rand+reset+1",
 ]
+
+# Cases of the RTL faults mended after the freeze. The design's bench holds
+# twelve runs, the most that it may, so these stand here beside the reset
+# runs.
+[[extra_bench]]
+top      = "enping_scp_tb"
+files    = ["tb/fft_link_monitor.sv", "tb/enping_scp_tb.sv"]
+plusargs = [
+  "+test=cubic_resampler",
+  "+test=late_correction",
+]
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# The reference model holds four taps of its own, so a two-tap resampler
+# fails the bench
+[[fault]]
+patch = "tests/cases/faults/two_taps.patch"
+fails = "bench"

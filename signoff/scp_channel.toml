@@ -182,3 +182,32 @@ plusargs = [
   "+test=laser_reset +start=core_first +verilator+rand+reset+2 +verilator+seed+23",
   "+test=config +start=core_first +verilator+rand+reset+1",
 ]
+
+# Cases of the RTL faults mended after the freeze, as at the top
+[[extra_bench]]
+top      = "enping_scp_tb"
+files    = [
+  "rtl/marker_capture.sv",
+  "rtl/config_decoder.sv",
+  "rtl/position_generator.sv",
+  "rtl/overlap_correlator.sv",
+  "rtl/phase_estimator.sv",
+  "rtl/ref_frontend.sv",
+  "rtl/partition_feed.sv",
+  "rtl/enping_scp.sv",
+  "tb/fft_link_monitor.sv",
+  "tb/enping_scp_tb.sv",
+]
+plusargs = [
+  "+test=cubic_resampler",
+  "+test=late_correction",
+]
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# The reference model holds four taps of its own, so a two-tap resampler
+# fails the bench
+[[fault]]
+patch = "tests/cases/faults/two_taps.patch"
+fails = "bench"
