@@ -950,10 +950,61 @@ def case_late_correction():
     return case
 
 
+def case_end_release():
+    case = CaseBuilder("end_release", seed=31, laser_phase_ps=10427)
+    generator = case.random
+    case.lines(100)
+    case.packet(scp.REG_OVERLAP, 0)
+    case.packet(scp.REG_LAG, 691)
+    case.lines(60)
+
+    # Sweep A falls, the laser stays low for one laser cycle, and sweep B's
+    # end is taken in exactly the cycle in which A's end is released to the
+    # channels. That release comes 29 cycles after A's end for an A without
+    # a hop, and 58 cycles after it for an A whose last correction waits for
+    # the reference flush. Laser edges move by 0.8 of a core cycle per laser
+    # cycle, so A's fall is placed at a phase at which B's fall gives that
+    # spacing.
+    def end_in_release(segment_lines, cycles, spacing):
+        total = sum(segment_lines)
+        fall = case.laser_line_for(case.cursor + total + 20)
+        while case.event_line(fall + cycles) - case.event_line(fall) != spacing:
+            fall += 1
+        rise = case.laser_line_for(case.event_line(fall) - total)
+        case.lines(case.event_line(rise) - case.cursor)
+
+        first = SweepPlan(tones(generator, (0.90, 0.60, 1.30, 2.00, 0.80)),
+                          random_joins(generator, (0.004,) * (len(segment_lines) - 1)))
+        first.start_line = case.cursor
+        case.plans.append(first)
+        case.laser_sweep[rise] = 1
+        for segment, count in enumerate(segment_lines[:-1]):
+            case.lines(count)
+            case.hop_at(case.cursor, segment + 1)
+        case.lines(case.event_line(fall) - case.cursor)
+        case.laser_sweep[fall] = 0
+
+        second = SweepPlan(tones(generator, (1.10, 0.75, 1.45, 2.15, 0.65)), [])
+        second.start_line = case.event_line(fall + 2)
+        case.plans.append(second)
+        case.laser_sweep[fall + 1] = 1
+        case.laser_sweep[fall + cycles] = 0
+        case.lines(case.event_line(fall + cycles) - case.cursor)
+
+    # A without a hop, then A with a short last segment
+    end_in_release((39,), 10, 29)
+    case.lines(250)
+    end_in_release((420, 21), 21, 58)
+    case.lines(100)
+    case.checkpoint()
+    case.build(trailing=600)
+    return case
+
+
 CASES = (
     case_workload, case_overlap_min, case_overlap_max, case_stalls, case_long_stall,
     case_config, case_overflow_long, case_core_reset, case_laser_reset, case_reset_sweep,
-    case_queues, case_cubic_resampler, case_late_correction,
+    case_queues, case_cubic_resampler, case_late_correction, case_end_release,
 )
 
 

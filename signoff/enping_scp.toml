@@ -204,6 +204,7 @@ files    = ["tb/fft_link_monitor.sv", "tb/enping_scp_tb.sv"]
 plusargs = [
   "+test=cubic_resampler",
   "+test=late_correction",
+  "+test=end_release",
 ]
 
 # ----------------------------------------------------------------------------

@@ -201,6 +201,7 @@ files    = [
 plusargs = [
   "+test=cubic_resampler",
   "+test=late_correction",
+  "+test=end_release",
 ]
 
 # ----------------------------------------------------------------------------
