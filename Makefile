@@ -22,7 +22,7 @@ KIT_FILES  := $(KIT)/corners.tcl $(KIT)/derate.tcl $(KIT)/tracks.tcl $(KIT)/rout
 
 .PHONY: all kit synth synth-scp_channel synth-enping_scp floorplan-scp_channel global-scp_channel \
         place-scp_channel cts-scp_channel report-scp_channel views-scp_channel image-scp_channel \
-        early early-scp_channel early-enping_scp ci ci-flow ci-bench ci-model ci-mutants ci-coverage ci-floorplan \
+        early early-scp_channel early-enping_scp ci ci-flow ci-bench ci-reset-crossing ci-model ci-mutants ci-coverage ci-floorplan \
         validate clean content-force cases
 
 all: signoff-build
@@ -355,8 +355,31 @@ ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan-scp_channel CHANNEL_CHECK_DB=$(CHANNEL)/place.odb
 	$(MAKE) --no-print-directory check-floorplan-bad
 
+# Laser reset against a sweep start's take-over, in Icarus. Icarus cannot
+# read the RTL's array parameters, so the simulation runs on the RTL as
+# Yosys elaborates it, with hierarchy and net names kept, and on the kit's
+# models of the clock gate and the SRAM.
+CROSSING_DIR := build/reset_crossing
+CROSSING_LIB := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(KIT)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+CROSSING_SIM := $(KIT_SOURCE)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                $(KIT_SOURCE)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+ci-reset-crossing: $(KIT)/corners.tcl
+	@mkdir -p $(CROSSING_DIR)
+	$(YOSYS) -q -l $(CROSSING_DIR)/elaborate.log -p "$(foreach lib,$(CROSSING_LIB),read_liberty -lib $(lib);) \
+	  read_slang --keep-hierarchy --ignore-assertions --top enping_scp $(RTL); \
+	  hierarchy -check -top enping_scp; proc; bwmuxmap; opt_clean; write_verilog -noattr $(CROSSING_DIR)/enping_scp.v"
+	python3 tb/xcheck/cell_models.py $(KIT_SOURCE)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(KIT_SOURCE)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CROSSING_DIR)/cells.v
+	iverilog -g2012 -DFUNCTIONAL -s reset_crossing_tb -o $(CROSSING_DIR)/reset_crossing.vvp \
+	  tb/reset_crossing_tb.sv $(CROSSING_DIR)/enping_scp.v $(CROSSING_DIR)/cells.v $(CROSSING_SIM)
+	vvp -n $(CROSSING_DIR)/reset_crossing.vvp > $(CROSSING_DIR)/simulation.log 2>&1 || true
+	@grep -E '^(reset_crossing:|PASS reset_crossing|FAIL reset_crossing)' $(CROSSING_DIR)/simulation.log || true
+	@grep -qx 'PASS reset_crossing' $(CROSSING_DIR)/simulation.log
+
 # Every step runs, so that one report shows all that failed
-CI_STEPS := ci-model ci-bench ci-mutants ci-coverage ci-flow early ci-floorplan
+CI_STEPS := ci-model ci-bench ci-reset-crossing ci-mutants ci-coverage ci-flow early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
