@@ -181,26 +181,27 @@ module reset_crossing_tb;
   // Skewed clear of the held event register
   // --------------------------------------------------------------------------
   // The laser reset net of marker_capture, behind its synchronizer and the
-  // test_mode mux, is forced to a copy of its own value whose fall is moved
-  // by SKEW_PS. HELD_LATE delays it, so the core copy of the reset is
-  // cleared first. HELD_EARLY lets it fall ahead of the port, which puts the
-  // core copy's clear SKEW_PS behind the held register's. Releases are never
-  // moved.
-  logic   held_reset_n = 1'b1;
-  logic   skew_on      = 1'b0;
-  order_t skew_order   = HELD_LATE;
-  wire    held_source  = test_mode ? rst_laser_n : dut.u_marker_capture.laser_reset_sync;
-
-  always @(held_source) begin
-    if (held_source === 1'b1)
-      held_reset_n = 1'b1;
-    else if (skew_on && skew_order == HELD_LATE)
-      held_reset_n <= #(real'(SKEW_PS) / 1000.0) 1'b0;
-    else
-      held_reset_n = 1'b0;
-  end
-
-  initial force dut.u_marker_capture.laser_rst_n = held_reset_n;
+  // test_mode mux, is forced around the port's fall and then released to its
+  // own value. HELD_LATE holds it high for SKEW_PS after the port falls, so
+  // the core copy of the reset is cleared first. HELD_EARLY pulls it low
+  // SKEW_PS ahead of the port, so the held register is cleared first.
+  // Releases of the reset are never moved.
+  task automatic skewed_fall(input order_t order, input longint fall_ps);
+    if (order == HELD_EARLY) begin
+      wait_until(fall_ps - SKEW_PS);
+      force dut.u_marker_capture.laser_rst_n = 1'b0;
+      wait_until(fall_ps);
+      rst_laser_n = 1'b0;
+      #0.001;
+      release dut.u_marker_capture.laser_rst_n;
+    end else begin
+      wait_until(fall_ps);
+      force dut.u_marker_capture.laser_rst_n = 1'b1;
+      rst_laser_n = 1'b0;
+      #(real'(SKEW_PS) / 1000.0);
+      release dut.u_marker_capture.laser_rst_n;
+    end
+  endtask
 
   // Fall times of the reset nets
   longint port_fall_ps;
@@ -298,7 +299,6 @@ module reset_crossing_tb;
   // One trial
   // --------------------------------------------------------------------------
   task automatic both_resets();
-    skew_on = 1'b0;
     wait_until(core_edge_ps(core_edge_after(now_ps())) - CORE_HALF_PS);
     rst_core_n  = 1'b0;
     rst_laser_n = 1'b0;
@@ -334,15 +334,8 @@ module reset_crossing_tb;
     end
     watching = 1'b1;
 
-    skew_order = order;
-    skew_on    = 1'b1;
-    if (order == HELD_EARLY) begin
-      wait_until(fall_ps - SKEW_PS);
-      held_reset_n = 1'b0;
-    end
-    wait_until(fall_ps);
-    rst_laser_n = 1'b0;
-    #(real'(LASER_RESET_PS) / 1000.0);
+    skewed_fall(order, fall_ps);
+    wait_until(fall_ps + LASER_RESET_PS);
     rst_laser_n = 1'b1;
 
     // Only the held register's clear is moved
