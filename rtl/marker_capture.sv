@@ -116,18 +116,10 @@ module marker_capture (
       pending_end     <= 1'b0;
       pending_hop     <= 1'b0;
       pending_segment <= '0;
-      held_start      <= 1'b0;
-      held_end        <= 1'b0;
-      held_hop        <= 1'b0;
-      held_segment    <= '0;
       toggle          <= 1'b0;
     end else begin
       flip_recent <= transfer;
       if (transfer) begin
-        held_start    <= merged_start;
-        held_end      <= merged_end;
-        held_hop      <= merged_hop;
-        held_segment  <= merged_segment;
         toggle        <= ~toggle;
         pending_start <= 1'b0;
         pending_end   <= 1'b0;
@@ -138,6 +130,18 @@ module marker_capture (
         pending_hop     <= merged_hop;
         pending_segment <= merged_segment;
       end
+    end
+  end
+
+  // The held event has no reset, so that a laser reset never changes it
+  // while the core may be sampling it. Only a transfer loads it, at the edge
+  // that flips the toggle, and the core reads it only after a toggle change.
+  always_ff @(posedge clk_laser) begin
+    if (transfer) begin
+      held_start   <= merged_start;
+      held_end     <= merged_end;
+      held_hop     <= merged_hop;
+      held_segment <= merged_segment;
     end
   end
 
@@ -187,16 +191,19 @@ module marker_capture (
 
   // Blanking after either reset
   // While the copy is low, and for three cycles after the later release,
-  // toggle_last follows the synchronizer and no event is taken. laser_live
-  // blanks from the second edge after the copy falls. A transfer taken at
-  // the first edge is empty, because the laser reset has already cleared
-  // the held event.
+  // toggle_last follows the synchronizer and no event is taken. The laser
+  // reset net and the copy's clear arrive in either order, each within one
+  // period of the port. An event taken at the edge that sets laser_drop is
+  // therefore masked at the outputs, laser_drop blanks the next edge and
+  // laser_live every edge after it. A take caused by the toggle's own clear
+  // comes at the third edge after the port falls at the earliest, which is
+  // never ahead of laser_drop.
   logic [1:0] blank_count;
   logic       toggle_last;
   logic       blank;
   logic       take;
 
-  assign blank = ~laser_live | (blank_count != 2'd0);
+  assign blank = ~laser_live | laser_drop | (blank_count != 2'd0);
   assign take  = (toggle_sync != toggle_last) & ~blank;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -213,23 +220,28 @@ module marker_capture (
   end
 
   // Core event registers
+  logic marker_start;
   logic marker_end;
+  logic marker_hop;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      event_start   <= 1'b0;
+      marker_start  <= 1'b0;
       marker_end    <= 1'b0;
-      event_hop     <= 1'b0;
+      marker_hop    <= 1'b0;
       event_segment <= '0;
     end else begin
-      event_start <= take & held_start;
-      marker_end  <= take & held_end;
-      event_hop   <= take & held_hop;
+      marker_start <= take & held_start;
+      marker_end   <= take & held_end;
+      marker_hop   <= take & held_hop;
       if (take)
         event_segment <= held_segment;
     end
   end
 
-  assign event_end = marker_end | laser_drop;
+  // Forced end drops the events taken with it
+  assign event_start = marker_start & ~laser_drop;
+  assign event_end   = marker_end | laser_drop;
+  assign event_hop   = marker_hop & ~laser_drop;
 
 endmodule
