@@ -179,7 +179,7 @@ module enping_scp
   // previous sweep still waits for its release below.
   logic sweep_active;
   logic end_pending;
-  logic sweep_release;
+  logic release_due;
   logic end_now;
   logic start_now;
   logic sweep_active_next;
@@ -188,13 +188,15 @@ module enping_scp
   assign start_now         = event_start;
   assign sweep_active_next = (sweep_active & ~end_now) | start_now;
 
+  // A release clears only the end that was pending before it, so an end in
+  // the same cycle stays pending for a release of its own.
   always_ff @(posedge clk_core or negedge top_rst_n) begin
     if (!top_rst_n) begin
       sweep_active <= 1'b0;
       end_pending  <= 1'b0;
     end else begin
       sweep_active <= sweep_active_next;
-      end_pending  <= end_now | (end_pending & ~sweep_release);
+      end_pending  <= end_now | (end_pending & ~release_due);
     end
   end
 
@@ -318,14 +320,16 @@ module enping_scp
   logic [31:0] cor_freq;
 
   // The last join of a sweep is estimated with that sweep's overlap, which
-  // a start committed in the meantime may already have changed.
+  // a start committed in the meantime may already have changed. An end that
+  // comes while another is pending keeps the earlier overlap, because a sweep
+  // that short has no join.
   logic [1:0] ending_overlap;
   logic [1:0] estimator_overlap;
 
   always_ff @(posedge clk_core or negedge top_rst_n) begin
     if (!top_rst_n)
       ending_overlap <= '0;
-    else if (end_now)
+    else if (end_now & ~end_pending)
       ending_overlap <= cfg_overlap;
   end
 
@@ -352,35 +356,44 @@ module enping_scp
   // the sweep that is open in the channels. A sweep without any strobe has
   // none open, and one whose successor has already sent its first strobe
   // was closed by that strobe's seg_sweep_start, so neither gets an end.
+  //
+  // The close is decided in the cycle of release_due from the strobes up to
+  // that cycle, which are the ones that reach the channels no later than the
+  // close. An end taken in that cycle therefore never closes the next sweep.
+  // The strobe registered with an end belongs to the ended sweep, so
+  // start_since_end is cleared one cycle after the end.
   logic flush_seen;
   logic channel_open;
   logic start_since_end;
-  logic release_due;
+  logic end_applied;
+  logic first_strobe;
   logic sweep_end_out;
 
-  assign release_due   = end_pending & flush_seen & ~join_open & ~sums_valid
-                       & ~estimator_busy & ~cor_valid;
-  assign sweep_end_out = sweep_release & channel_open & ~start_since_end;
+  assign first_strobe = rs_valid & seg_sweep_start;
+  assign release_due  = end_pending & flush_seen & ~join_open & ~sums_valid
+                      & ~estimator_busy & ~cor_valid;
 
   always_ff @(posedge clk_core or negedge top_rst_n) begin
     if (!top_rst_n) begin
       flush_seen      <= 1'b0;
       channel_open    <= 1'b0;
       start_since_end <= 1'b0;
-      sweep_release   <= 1'b0;
+      end_applied     <= 1'b0;
+      sweep_end_out   <= 1'b0;
     end else begin
-      sweep_release <= release_due;
+      sweep_end_out <= release_due & channel_open & ~start_since_end & ~first_strobe;
+      end_applied   <= end_now;
       if (release_due | end_now)
         flush_seen <= 1'b0;
       else if (end_pending & ref_sweep_end)
         flush_seen <= 1'b1;
-      if (rs_valid & seg_sweep_start)
+      if (first_strobe)
         channel_open <= 1'b1;
       else if (sweep_end_out)
         channel_open <= 1'b0;
-      if (end_now)
+      if (end_applied)
         start_since_end <= 1'b0;
-      else if (rs_valid & seg_sweep_start)
+      else if (first_strobe)
         start_since_end <= 1'b1;
     end
   end
@@ -398,7 +411,7 @@ module enping_scp
   logic       broadcast_seg_sweep_start;
   logic       config_load;
 
-  assign config_load = rs_valid & seg_sweep_start;
+  assign config_load = first_strobe;
 
   always_ff @(posedge clk_core or negedge top_rst_n) begin
     if (!top_rst_n) begin
