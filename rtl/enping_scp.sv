@@ -361,7 +361,10 @@ module enping_scp
   // that cycle, which are the ones that reach the channels no later than the
   // close. An end taken in that cycle therefore never closes the next sweep.
   // The strobe registered with an end belongs to the ended sweep, so
-  // start_since_end is cleared one cycle after the end.
+  // start_since_end is cleared one cycle after the end. A flush that ends
+  // soon after an end can still be the previous sweep's. It may then release
+  // the later end early, which is safe because a sweep that short has no
+  // join, and the close still reaches the channels after its last strobe.
   logic flush_seen;
   logic channel_open;
   logic start_since_end;
