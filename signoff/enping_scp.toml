@@ -215,3 +215,11 @@ plusargs = [
 [[fault]]
 patch = "tests/cases/faults/two_taps.patch"
 fails = "bench"
+
+# A held marker event cleared by the laser reset, and a start taken with the
+# forced end, leave a sweep running in the reset crossing testbench
+[[fault]]
+name    = "held_event_reset"
+patch   = "tests/cases/faults/held_event_reset.patch"
+command = "make ci-reset-crossing"
+says    = "FAIL reset_crossing"
