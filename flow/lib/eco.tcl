@@ -211,7 +211,9 @@ if {[catch {eco_gate_skew sg13g2_buf_4 0.15 3} result]} {
 source flow/lib/clock_trim.tcl
 if {[info exists clock_window]} {
   lassign $clock_window window_clock window_ns window_source
-  set window_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+  # The last buffer of a leaf drives up to eight register clock pins, which
+  # sg13g2_buf_1 brought to 0.58 ns of slew in run 23, over the clock limit
+  set window_buffers {sg13g2_buf_4 sg13g2_buf_8}
   if {$window_source eq "table" && $clock_table eq ""} {
     puts "eco: clock window of $window_clock waits for a round with flat arrivals"
   } elseif {[catch {

@@ -41,8 +41,8 @@ proc eco_gate_skew {buffer margin max_buffers} {
     set clock_pin [$inst findITerm CLK]
     set before [gate_skew_slack $name/GATE]
     set count 0
+    set slack $before
     while {$count < $max_buffers} {
-      set slack [gate_skew_slack $name/GATE]
       if {$slack eq "" || $slack >= $margin} break
       set net [$clock_pin getNet]
       set suffix [regsub -all {[^A-Za-z0-9]+} $name _]
@@ -56,6 +56,19 @@ proc eco_gate_skew {buffer margin max_buffers} {
       lassign [$inst getLocation] x y
       $cell setLocation $x $y
       $cell setPlacementStatus PLACED
+
+      # A gate whose enable comes from behind the same gate loses as much as
+      # it gains (run 23's u_pipeline_gate: -0.101 ns to -0.134 ns with three
+      # buffers), so a buffer that does not raise the slack is taken out
+      set after [gate_skew_slack $name/GATE]
+      if {$after eq "" || $after <= $slack + 0.005} {
+        $clock_pin disconnect
+        $clock_pin connect $net
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $cell_net
+        break
+      }
+      set slack $after
       incr count
     }
     incr inserted $count
