@@ -102,7 +102,10 @@ is uncertain by one cycle.
 Events that occur less than two ``clk_laser`` cycles after the last toggle flip
 are held and merged into the next transfer, so that the held event register is
 stable for at least 40 ns whenever the toggle has changed. In a merged transfer
-the core applies the events in the order sweep end, sweep start, hop.
+the core applies the events in the order sweep end, sweep start, hop. The
+held event register has no reset. Only a transfer loads it, at the edge that
+flips the toggle, so it is stable whenever the core can take it, also while
+the laser domain is reset.
 
 2.3 Event rules
 ---------------
@@ -136,7 +139,9 @@ creates a marker event.
   released, the previous-toggle register is loaded from the synchronizer
   output and no event is taken.
 * If the copy of ``rst_laser_n`` asserts while a sweep is active, the core ends
-  that sweep exactly as a sweep-end event would. The channels drain, send
+  that sweep exactly as a sweep-end event would. Every event taken at the
+  edge that registers this forced end, or later, is dropped, whichever of the
+  laser-side reset and the copy arrives first. The channels drain, send
   ``tlast`` and wait for the next sweep start.
 * A reset of ``clk_core`` alone returns the core to the flyback state. A sweep
   that is in progress at release is ignored until its sweep end, and the next
@@ -475,8 +480,9 @@ sampled. The first valid ADC sample in the first cycle after the core's
 release is taken normally.
 
 The minimum reset lengths are listed in the following table. Both resets
-clear all their logic asynchronously, so the lengths cover the release path
-and the marker handshake.
+clear all their logic asynchronously, except the held event register, which
+only a transfer loads, so the lengths cover the release path and the marker
+handshake.
 
 ============== ======================= =================================================
 reset          minimum length          what it must clear
@@ -484,7 +490,7 @@ reset          minimum length          what it must clear
 rst_core_n     4 ``clk_core`` cycles   reset synchronizer and distribution stage, the
                                        previous-toggle register and the core's copy of
                                        the laser reset
-rst_laser_n    2 ``clk_laser`` cycles  laser input and edge registers, the held event and
+rst_laser_n    2 ``clk_laser`` cycles  laser input and edge registers, the merge window and
                                        the toggle, seen by the core through its copy
 ============== ======================= =================================================
 
@@ -1159,9 +1165,12 @@ model and the testbench need an exact answer.
 * A sweep start applies at its own edge ``c3``, also while the previous
   sweep's end is still being processed (reference flush and last
   correction).
-* With ``d1`` the first ``clk_core`` edge after ``rst_laser_n`` falls, the
-  forced sweep end applies to the samples captured at ``d1`` or later. Events
-  taken from ``d1`` up to ``q1 + 4`` are dropped, where ``q1`` is the first
+* With ``d1`` the ``clk_core`` edge at which the core registers its copy of
+  ``rst_laser_n`` as asserted, the forced sweep end applies to the samples
+  captured at ``d1`` or later. In zero-delay simulation ``d1`` is the first
+  ``clk_core`` edge after ``rst_laser_n`` falls, and in silicon it is
+  uncertain by one cycle. An event taken before ``d1`` applies ahead of the
+  forced end. Events taken from ``d1`` up to ``q1 + 4`` are dropped, where ``q1`` is the first
   ``clk_core`` edge after ``rst_laser_n`` rises. On the laser side, with
   ``L0`` the first ``clk_laser`` edge after release, the edge detector loads
   its first sample at ``L0 + 2`` and markers sampled from ``L0 + 3`` give
@@ -1184,7 +1193,11 @@ model and the testbench need an exact answer.
   comparison. The sample index is 16 bits and wraps with the position's
   integer part.
 * ``seg_sweep_end`` is sent only for a sweep that is still open in the
-  channels, after its last correction. A sweep with no strobe sends none, and
+  channels, after its last correction. Each end is released on its own, so
+  an end taken in the cycle in which the previous end is released waits for
+  its own reference flush and last correction. The strobe registered in the
+  cycle of a sweep end belongs to the ended sweep. A sweep with no strobe
+  sends none, and
   a next sweep's first strobe closes the previous sweep if its end has not
   been sent yet.
 * A reference sample of the next sweep that arrives during the previous
