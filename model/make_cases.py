@@ -451,6 +451,66 @@ def segment_error(plan, sweep, starts, segment, virtual):
     return error
 
 
+def carry_save_add(a, b, c):
+    total = a ^ b ^ c
+    carry = ((a & b) | (a & c) | (b & c)) << 1
+    return total, carry & 0xFFFFFFFF
+
+
+def nco_long_carries(result):
+    """Kept samples whose NCO phase needs the carry from bits 10:0 through bits 26:11.
+
+    The channel's NCO keeps phase and frequency in carry-save form and resolves
+    the phase with a prefix adder. Such a sample is the only one that exercises
+    the last prefix level at bit 26, and a wrong carry there flips bit 27 of the
+    phase. A sample counts only where that flip changes the beat of every
+    channel.
+    """
+    hits = []
+    for sweep in result.sweeps:
+        if sweep.enable != 0xF or any(beat[4] for channel in range(scp.CHANNELS)
+                                      for beat in result.beats[channel] if beat[3] == sweep.index):
+            continue
+        kept, bounds = scp.kept_mask(sweep)
+        half = sweep.overlap // 2
+        load_points = {start + half: segment for segment, start in enumerate(bounds) if segment > 0}
+        analytic = [scp.hilbert(sweep.channel[channel]) for channel in range(scp.CHANNELS)]
+        phase_sum = phase_carry = freq_sum = freq_carry = 0
+        phase = frequency = 0
+        first = True
+        for r, keep in enumerate(kept):
+            if not keep:
+                continue
+
+            # model phase
+            cor_phase = cor_freq = 0
+            if r in load_points:
+                cor_phase, cor_freq = sweep.corrections[load_points[r] - 1]
+                phase = scp.wrap_unsigned(phase + cor_phase, 32)
+                frequency = scp.wrap_unsigned(frequency + cor_freq, 32)
+
+            # carry-save rows as the RTL adds them
+            if not first:
+                first_sum, first_carry = carry_save_add(phase_sum, phase_carry, freq_sum)
+                second_sum, second_carry = carry_save_add(first_sum, first_carry, freq_carry)
+                phase_sum, phase_carry = carry_save_add(second_sum, second_carry, cor_phase)
+                freq_sum, freq_carry = carry_save_add(freq_sum, freq_carry, cor_freq)
+            first = False
+            if (phase_sum + phase_carry) & 0xFFFFFFFF != phase:
+                raise ValueError(f"sweep {sweep.index}: carry-save NCO phase differs at sample {r}")
+
+            propagate = phase_sum ^ phase_carry
+            generate = ((phase_sum & 0x7FF) + (phase_carry & 0x7FF)) >> 11
+            if generate and (propagate >> 11) & 0xFFFF == 0xFFFF:
+                wrong = phase ^ (1 << 27)
+                if all(scp.rotate(int(real[r]), int(imaginary[r]), phase)
+                       != scp.rotate(int(real[r]), int(imaginary[r]), wrong)
+                       for real, imaginary in analytic):
+                    hits.append((sweep.index, r))
+            phase = scp.wrap_unsigned(phase + frequency, 32)
+    return hits
+
+
 def random_joins(generator, gaps):
     return [(generator.uniform(-math.pi, math.pi), gap) for gap in gaps]
 
@@ -562,11 +622,11 @@ def case_stalls():
 
 
 def case_long_stall():
-    # Seed 137 puts one kept sample of the first sweep on a phase whose carry
-    # from bits 10:0 runs through bits 26:11 in the NCO's carry-save sum.
-    # Random phases reach that corner of its prefix adder about once in 2^17
-    # samples.
-    case = CaseBuilder("long_stall", seed=137, laser_phase_ps=5219)
+    # Seed 544 puts one kept sample of the first sweep on a phase whose carry
+    # from bits 10:0 runs through bits 26:11 in the NCO's carry-save sum. Only
+    # 2 of the seeds 138 to 1137 reach that corner of its prefix adder, so the
+    # case is refused when a change of the data loses it.
+    case = CaseBuilder("long_stall", seed=544, laser_phase_ps=5219)
     generator = case.random
     case.lines(120)
     case.packet(scp.REG_OVERLAP, 0)
@@ -598,6 +658,9 @@ def case_long_stall():
     case.lines(100)
     case.checkpoint()
     case.build(trailing=950)
+
+    if not nco_long_carries(case.result):
+        raise ValueError("long_stall: no kept sample needs the NCO carry from bits 10:0 through bits 26:11")
     return case
 
 
