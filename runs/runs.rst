@@ -108,6 +108,10 @@ run level                      stage reached  WNS ns  TNS ns  hold ns overflow  
 21  enping_scp, planned trees  clock tree     +0.006  0.00    +0.017  --         --    513,457
 21  enping_scp                 global route   -0.088  -0.83   +0.005  0          --    515,417
 21  enping_scp                 routed         +0.299  0.00    -0.310  --         0     --
+22  scp_channel, four taps     sign-off       +0.072  0.00    -0.002  --         0     511,250
+23  scp_channel, four taps     ECO            -0.182  -0.85   -0.180  --         0     515,299
+24  scp_channel, four taps     sign-off       -0.006  --      -0.013  --         0     511,200
+24  enping_scp, four taps      sign-off       -0.023  --      +0.023  --         0     564,660
 === ========================== ============== ======= ======= ======= ========== ===== =============
 
 Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
@@ -120,7 +124,7 @@ Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
 ``15_clean_signoff.rst``, ``16_clean_signoff.rst``, ``16_worst_paths.rst``,
 ``17_clean_signoff.rst``, ``17_worst_paths.rst``, ``18_clean_signoff.rst``,
 ``18_worst_paths.rst``, ``19_clean_signoff.rst``, ``19_worst_paths.rst``
-``20_clock_plan.rst`` and ``21_planned_trees.rst``. Run 21 is the first
+``20_clock_plan.rst``, ``21_planned_trees.rst`` and ``22_four_taps.rst``. Run 21 is the first
 clean run of the planned trees; its top stopped in the first ECO round
 (run 21 record), so it is no release. Run 20 holds the trials of the planned clock
 trees on copies of run 19's build: 20a and 20b are the partition's and the

@@ -33,7 +33,19 @@ against 44%. The top's first ECO round of that run stopped
 in the global router's antenna repair (signal 11), so the top was not
 finished and release 1.3 is not recorded (run 21 record).
 
-The RTL is frozen at commit `da7c484` (the segment-buffer fix). Later RTL
+Since then the RTL has four-tap resamplers, as the requirements ask (it had
+two), a sweep-end release that serves each sweep on its own, a marker capture
+whose held event the laser reset never clears, and a correction assertion
+that allows a skipped sweep's late correction; the reference model holds its
+own tap count. Run 24, one `make signoff` of that RTL from a clean checkout
+(commit `5eb75ae`), did **not** sign off: the partition misses setup by
+0.006 ns and hold by 0.013 ns, the top misses setup by 0.023 ns and has two
+nets over the antenna rule and three clock pins over the clock slew limit,
+partition utilization is 53.79% against 53%, and the trunk rule still fails.
+DRC, LVS, IR drop, bench, coverage, mutants and the planted faults pass at
+both levels. Each miss is in `signoff/pending` and the run 24 record
+(`runs/22_four_taps.rst`); the targets table below still gives release 1.2's
+figures. The RTL was frozen at commit `da7c484` before these mends. Later RTL
 changes need a reason from a report, a review or a failing test. The outlines
 are fixed in the specification: partition 2,380 x 560 um, top 3,331 x 2,340 um.
 
@@ -50,6 +62,7 @@ measured figure and the run that gave it. Run records are in `runs/`.
 | Partition utilization | 53% | 52.77% routed | run 19 |
 | Channels between partitions | at most 30 um | 20 um | run 19 |
 | Band between the partition SRAMs | no overflow | 62.7% of the free sites in the final database, fill excluded, and 58.0% of the band's area (44.8% placed in run 06). No global-route overflow at either level, from a rerun of the global router on the route stage's databases | run 19 |
+| Resampler | 4 taps | 4 taps (`INTERP_TAPS`), 6,069 cells a resampler; the model's own tap count fails the bench on any other | run 24 |
 | Correction latency | 48 cycles | at most 46, checked by an RTL assertion in every bench run | bench, run 19 |
 | Clock skew over all clk_core registers, flat | 0.6 ns | 0.581 ns at the slow corner, 0.352 typical, 0.287 fast | run 19 |
 | Insertion at the top | 5.1 ns | 4.325 ns flat at the slow corner | run 19 |
