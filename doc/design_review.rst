@@ -108,9 +108,11 @@ each review.
      - The reference front end was counted at 6,500 cells for the modules that
        the channel counts at 8,000, so the top adds up to 15,500 cells.
      - medium
-     - The top is planned at 15,500 cells and ``INTERP_TAPS`` is set on the
-       measured total of all five resamplers.
-     - First synthesis: cells per unit and level (run records).
+     - The top is planned at 15,500 cells. ``INTERP_TAPS`` is 4 in all five
+       resamplers, the requirements' 4-tap cubic resampler, and the cell
+       counts are measured at that value, not tuned by it.
+     - Synthesis cells per unit and level (run records), and the bench case
+       ``cubic_resampler``, which fails on any other tap count.
    * - S1
      - The running correction ignored the phase that the previous segment's
        NCO had accumulated. A gap of 1/1,024 cycle a sample over 1,280 kept
