@@ -23,7 +23,7 @@ the hardened partition ``scp_channel``.
 The design is about twice the size first planned, as the following table
 gives. The plan's 82,000 placed cells assumed about 17,000 for the partition
 and 14,000 for the top. The resamplers have four taps (``INTERP_TAPS`` = 4,
-6,069 cells each in run 24, against about 2,400 at two taps), and the
+6,069 cells each in run 24), and the
 arithmetic units take about twice their planned cells, because the kit has
 no full-adder cell (run 01), and full scan and hold repair add more (runs 06,
 07 and 11). The outlines in section 9 are sized on the measured figures.
