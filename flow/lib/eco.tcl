@@ -287,7 +287,15 @@ proc eco_split_clock_net {net} {
     incr sum_x $x
     incr sum_y $y
   }
-  $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  # Beside a driver that the clock stage holds at its planned place, the
+  # twin stays on the driver's short input net. At the moved sinks' middle,
+  # the top's register spine twin took that net, driven by a delay cell,
+  # hundreds of microns north: 0.564 ns of slew at the twin's input (run 24).
+  if {[$driver getPlacementStatus] eq "FIRM"} {
+    $twin setLocation {*}[$driver getLocation]
+  } else {
+    $twin setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  }
   $twin setPlacementStatus PLACED
 
   # The original buffer moves to the middle of the sinks that it keeps,
@@ -475,10 +483,15 @@ flow_repair_design -slew_margin $::data_slew_margin -cap_margin 20
 # more; after the ECO's route u_segment_buffer.load_phase[7] (SCD, from
 # cor_freq_entry[98]) read +0.004 ns in the ECO's report and +0.001 ns at
 # sign-off, and the same endpoint missed by 0.0002 ns in a trial before.
+#
+# Hold buffers keep the setup repair's margin of 0.1 ns. Without it, the
+# repair after the setup repair put an sg13g2_dlygate4sd3_1 (0.79 ns at the
+# slow corner) on fft_tready into u_output_stage.ready_q for 0.03 ns of
+# hold, and that input missed setup by 0.006 ns at sign-off (run 24).
 set ::eco_hold_margin 0.05
 proc eco_repair_hold {} {
   kit_derate fast
-  repair_timing -hold -hold_margin $::eco_hold_margin
+  repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin 0.1
   kit_derate $::flow_roles
 }
 

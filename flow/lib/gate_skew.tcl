@@ -14,6 +14,47 @@
 # which follows, covers the hold that their inputs lose. A gate takes at
 # most max_buffers.
 
+# Names of the instances whose clock passes through a gate's output, down
+# to the registers
+proc gate_skew_behind {gate} {
+  set behind [dict create]
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[dict exists $behind [$load getName]]} continue
+      dict set behind [$load getName] 1
+      foreach output [$load getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $behind
+}
+
+# Instance that launches the worst path to a pin, or "" for a port
+proc gate_skew_launch {pin} {
+  set path_end [lindex [find_timing_paths -path_delay max -to [get_pins $pin]] 0]
+  if {$path_end eq ""} {
+    return ""
+  }
+  set start [get_property $path_end startpoint]
+  if {[get_property $start object_type] ne "pin"} {
+    return ""
+  }
+  set iterm [sta::sta_to_db_pin $start]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return ""
+  }
+  return [[$iterm getInst] getName]
+}
+
 proc gate_skew_slack {pin} {
   set slack [get_property [get_pins $pin] slack_max]
   if {![string is double -strict $slack] || abs($slack) > 1e6} {
@@ -40,6 +81,19 @@ proc eco_gate_skew {buffer margin max_buffers} {
     set inst [$block findInst $name]
     set clock_pin [$inst findITerm CLK]
     set before [gate_skew_slack $name/GATE]
+    # A gate whose worst enable path is launched from behind the gate itself
+    # gains nothing from a later clock, while every register behind it
+    # loses setup on its outputs and hold on its inputs (run 24:
+    # u_pipeline_gate's enable rose from -0.101 to -0.086 ns with a buffer
+    # of 0.23 ns at the fast corner, and four fast-corner hold misses into
+    # its registers remained at sign-off). Such an enable is left to the
+    # setup repair.
+    set launch [gate_skew_launch $name/GATE]
+    if {$launch ne "" && [dict exists [gate_skew_behind $inst] $launch]} {
+      puts [format "eco: clock gate %s enable slack %s ns, launched from %s behind the gate, left to the setup repair" \
+          $name $before $launch]
+      continue
+    }
     set count 0
     set slack $before
     while {$count < $max_buffers} {

@@ -76,7 +76,7 @@ proc trunk_route_keep {} {
 
 proc trunk_route_restore {kept} {
   set block [ord::get_db_block]
-  set restored 0
+  set restored {}
   dict for {name entry} $kept {
     lassign $entry items insts
     set net [$block findNet $name]
@@ -98,7 +98,7 @@ proc trunk_route_restore {kept} {
     }
     odb::dbWire_create $net
     access_write $net $items FIXED
-    incr restored
+    lappend restored $name
     puts "trunk access: $name restored without [llength $added] antenna diodes, left to the ECO"
   }
   return $restored
@@ -111,7 +111,21 @@ if {[trunk_access_repair]} {
 # ----------------------------------------------------------------------------
 # Antennas of the nets routed again
 # ----------------------------------------------------------------------------
-if {[check_antennas -report_file $stage_dir/antenna.rpt]} {
+# Nets over the antenna ratio, from the check's report
+proc trunk_route_antenna_nets {} {
+  check_antennas -report_file $::stage_dir/antenna.rpt
+  set handle [open $::stage_dir/antenna.rpt]
+  set names [regexp -all -inline -line {^\s*Net:\s*(\S+)} [read $handle]]
+  close $handle
+  return [lsort -unique [lmap {line name} $names {set name}]]
+}
+
+# A round that restores a trunk net leaves that net over the ratio, and the
+# next round gives it the same diode again, so the rounds go on only while
+# other nets are over it: in run 24 the top's last pass stopped after a
+# first round that restored one trunk net, with a signal net (net4150) still
+# over the ratio at sign-off.
+if {[llength [trunk_route_antenna_nets]]} {
   remove_fillers
   for {set round 1} {$round <= 3} {incr round} {
     set kept [trunk_route_keep]
@@ -119,9 +133,17 @@ if {[check_antennas -report_file $stage_dir/antenna.rpt]} {
     set restored [trunk_route_restore $kept]
     set held [access_trunk_nets [ord::get_db_block]]
     trunk_route_around $held
-    puts "trunk access: antenna round $round, [llength $held] trunk nets held, $restored restored"
+    puts "trunk access: antenna round $round, [llength $held] trunk nets held, [llength $restored] restored"
     trunk_route_open $round
-    if {[check_antennas -report_file $stage_dir/antenna.rpt] == 0 || $restored} break
+    set over [trunk_route_antenna_nets]
+    set others {}
+    foreach name $over {
+      if {$name ni $restored} {
+        lappend others $name
+      }
+    }
+    if {![llength $others]} break
+    puts "trunk access: after antenna round $round, [llength $others] nets other than restored trunk nets over the ratio: [join $others {, }]"
   }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect

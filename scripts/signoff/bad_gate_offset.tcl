@@ -45,7 +45,10 @@ proc first_track {iterm origin step} {
   return [expr {$origin + (($low - $origin + $step - 1) / $step) * $step}]
 }
 set shift [expr {[first_track [$gate findITerm GCLK] $origin $step] - [first_track [$buffer findITerm A] $origin $step]}]
+# The clock stage holds root buffers FIRM, which odb refuses to move
+# (ODB-0359, run 24)
 lassign [$buffer getLocation] x y
+$buffer setPlacementStatus PLACED
 $buffer setLocation [expr {$x + $shift}] $y
 odb::write_db [ord::get_db] $::env(OUT_DB)
 puts [format "bad_gate_offset: %s moved %.2f um onto the GCLK column of %s" [$buffer getName] \

@@ -123,13 +123,17 @@ proc pin_stack {encoder point run} {
   $encoder addTechVia $::via3
 }
 
-# Clock nets that drive only buffers and inverters
+# Clock nets that drive only buffers, inverters, delay cells and clock
+# gates, the trunk nets of the specification's section 10.5. With buffers
+# and inverters alone, the nets into gates and delay cells were left
+# unrouted, and the check reported 87 faulted nets in place of the 3
+# planted (run 24).
 set trunks {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set masters [lsort -unique [lmap iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    regexp -inline {^sg13g2_(?:buf|inv)_} [[[$iterm getInst] getMaster] getName]
+    regexp -inline {^sg13g2_(?:buf_|inv_|dlygate|slgcp_|lgcp_)} [[[$iterm getInst] getMaster] getName]
   }]]
   if {[llength $masters] && "" ni $masters} {
     lappend trunks $net
