@@ -963,15 +963,20 @@ release run are in its record.
 step                        level     action                                     run 19 / trial 20d
 =========================== ========= ========================================== ==================
 gate delay                  both      delay ahead of a clock gate whose enable   2 cells / 0
-                                      has less than 0.15 ns of setup slack
-                                      (``gate_skew.tcl``)
+                                      has less than 0.15 ns of setup slack and
+                                      is launched from outside the gate's own
+                                      tree (a port: its input delay's
+                                      reference register), kept only where it
+                                      raises that slack (``gate_skew.tcl``)
 partition pin balance       top       a pin buffer one size down on a pin more   see the records
                                       than 0.015 ns early, first round
 clock window                both      delay cells ahead of a gate, early         8 cells / 0
                                       registers or a partition pin, to the
                                       window below the latest arrival
 leaf split                  both      a leaf driver over the fanout limit or     1 / 0
-                                      0.22 ns of slew split in two
+                                      0.22 ns of slew split in two; the twin of
+                                      a driver held at its planned place stays
+                                      beside it
 register move               both      a register on a branch net moved to the    0 / 0
                                       nearest leaf net of its branch
 =========================== ========= ========================================== ==================

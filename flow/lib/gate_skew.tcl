@@ -15,9 +15,11 @@
 # most max_buffers.
 
 # Names of the instances whose clock passes through a gate's output, down
-# to the registers
+# to the registers, as the timer writes them (odb escapes the brackets of
+# bus registers, the timer does not)
 proc gate_skew_behind {gate} {
   set behind [dict create]
+  set names [dict create]
   set nets [list [[$gate findITerm GCLK] getNet]]
   while {[llength $nets]} {
     set net [lindex $nets 0]
@@ -28,6 +30,7 @@ proc gate_skew_behind {gate} {
       set load [$iterm getInst]
       if {[dict exists $behind [$load getName]]} continue
       dict set behind [$load getName] 1
+      dict set names [string map {\\ ""} [$load getName]] 1
       foreach output [$load getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
           lappend nets [$output getNet]
@@ -35,24 +38,31 @@ proc gate_skew_behind {gate} {
       }
     }
   }
-  return $behind
+  return $names
 }
 
-# Instance that launches the worst path to a pin, or "" for a port
+# Instance that launches the worst path to a pin. A port's input delay
+# counts from a reference register's clock pin (at_mean_arrival in the
+# constraints), so for a port that register stands for the launch. Returns
+# "" where neither is known.
 proc gate_skew_launch {pin} {
   set path_end [lindex [find_timing_paths -path_delay max -to [get_pins $pin]] 0]
   if {$path_end eq ""} {
     return ""
   }
-  set start [get_property $path_end startpoint]
-  if {[get_property $start object_type] ne "pin"} {
+  set start [get_full_name [get_property $path_end startpoint]]
+  if {![string match */* $start]} {
+    set clock [get_full_name [get_property $path_end startpoint_clock]]
+    set references [array names ::clock_arrival::chosen $clock,*]
+    if {[llength $references] != 1} {
+      return ""
+    }
+    set start [string range [lindex $references 0] [string length $clock,] end]
+  }
+  if {![regexp {^(.*)/[^/]+$} $start -> inst]} {
     return ""
   }
-  set iterm [sta::sta_to_db_pin $start]
-  if {$iterm eq "NULL" || $iterm eq ""} {
-    return ""
-  }
-  return [[$iterm getInst] getName]
+  return $inst
 }
 
 proc gate_skew_slack {pin} {
@@ -81,13 +91,13 @@ proc eco_gate_skew {buffer margin max_buffers} {
     set inst [$block findInst $name]
     set clock_pin [$inst findITerm CLK]
     set before [gate_skew_slack $name/GATE]
-    # A gate whose worst enable path is launched from behind the gate itself
-    # gains nothing from a later clock, while every register behind it
-    # loses setup on its outputs and hold on its inputs (run 24:
-    # u_pipeline_gate's enable rose from -0.101 to -0.086 ns with a buffer
-    # of 0.23 ns at the fast corner, and four fast-corner hold misses into
-    # its registers remained at sign-off). Such an enable is left to the
-    # setup repair.
+    # A gate whose worst enable path is launched from behind the gate itself,
+    # or from a port whose reference register is behind it, gains nothing
+    # from a later clock, while every register behind it loses setup on its
+    # outputs and hold on its inputs (run 24: u_pipeline_gate's enable, from
+    # rst_n, rose from -0.101 to -0.086 ns with a buffer of 0.23 ns at the
+    # fast corner, and four fast-corner hold misses into its registers
+    # remained at sign-off). Such an enable is left to the setup repair.
     set launch [gate_skew_launch $name/GATE]
     if {$launch ne "" && [dict exists [gate_skew_behind $inst] $launch]} {
       puts [format "eco: clock gate %s enable slack %s ns, launched from %s behind the gate, left to the setup repair" \
