@@ -22,7 +22,7 @@ KIT_FILES  := $(KIT)/corners.tcl $(KIT)/derate.tcl $(KIT)/tracks.tcl $(KIT)/rout
 
 .PHONY: all kit synth synth-scp_channel synth-enping_scp floorplan-scp_channel global-scp_channel \
         place-scp_channel cts-scp_channel report-scp_channel views-scp_channel image-scp_channel \
-        early early-scp_channel early-enping_scp ci ci-flow ci-bench ci-reset-crossing ci-model ci-mutants ci-coverage ci-floorplan \
+        early early-scp_channel early-enping_scp ci ci-flow ci-bench bench-case ci-reset-crossing ci-model ci-mutants ci-coverage ci-floorplan \
         validate clean content-force cases
 
 all: signoff-build
@@ -379,6 +379,30 @@ ci-reset-crossing: $(KIT)/corners.tcl
 	@grep -qx 'PASS reset_crossing' $(CROSSING_DIR)/simulation.log
 
 # Every step runs, so that one report shows all that failed
+# One run of the design's testbench on one case, in Verilator with the
+# RTL's assertions on and the kit's models of the clock gate and the SRAM:
+# make bench-case CASE=end_release. The planted faults of the extra bench
+# cases use it, since the sign-off's bench check runs only the design's
+# twelve runs.
+BENCH_CASE_DIR := build/bench_case
+BENCH_CASE_SIM := $(KIT_SOURCE)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                  $(KIT_SOURCE)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+bench-case:
+	@test -n "$(CASE)" || { echo "FAIL bench_case: no CASE given"; exit 1; }
+	@mkdir -p $(BENCH_CASE_DIR)
+	python3 tb/xcheck/cell_models.py --delay-on-assign $(KIT_SOURCE)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $(KIT_SOURCE)/sg13g2_stdcell/verilog/sg13g2_udp.v $(BENCH_CASE_DIR)/cells.v
+	@echo "bench-case: verilator, log $(BENCH_CASE_DIR)/verilator.log"
+	@verilator --binary --assert --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module enping_scp_tb -Mdir $(BENCH_CASE_DIR)/obj $(RTL) tb/fft_link_monitor.sv tb/enping_scp_tb.sv \
+	  $(BENCH_CASE_DIR)/cells.v $(BENCH_CASE_SIM) > $(BENCH_CASE_DIR)/verilator.log 2>&1 \
+	  || { tail -20 $(BENCH_CASE_DIR)/verilator.log; echo "FAIL bench_case $(CASE): no simulation"; exit 1; }
+	@$(BENCH_CASE_DIR)/obj/Venping_scp_tb +test=$(CASE) > $(BENCH_CASE_DIR)/$(CASE).log 2>&1; status=$$?; \
+	grep -E '^(run |ch[0-9]|BENCH )|%Error' $(BENCH_CASE_DIR)/$(CASE).log | tail -8; \
+	if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $(BENCH_CASE_DIR)/$(CASE).log; then \
+	  echo "PASS bench_case $(CASE)"; else echo "FAIL bench_case $(CASE)"; exit 1; fi
+
 CI_STEPS := ci-model ci-bench ci-reset-crossing ci-mutants ci-coverage ci-flow early ci-floorplan
 
 ci:

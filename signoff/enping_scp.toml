@@ -216,6 +216,23 @@ plusargs = [
 patch = "tests/cases/faults/two_taps.patch"
 fails = "bench"
 
+# A sweep end taken as the previous end is released closes its sweep at
+# once, and the extra case end_release loses the last samples of its
+# second sweep
+[[fault]]
+name    = "sweep_end_release"
+patch   = "tests/cases/faults/sweep_end_release.patch"
+command = "make bench-case CASE=end_release"
+says    = "FAIL bench_case end_release"
+
+# The correction assertion of the RTL frozen at da7c484 fires on the legal
+# late correction of a skipped sweep in the extra case late_correction
+[[fault]]
+name    = "correction_assertion"
+patch   = "tests/cases/faults/correction_assertion.patch"
+command = "make bench-case CASE=late_correction"
+says    = "FAIL bench_case late_correction"
+
 # A held marker event cleared by the laser reset, and a start taken with the
 # forced end, leave a sweep running in the reset crossing testbench
 [[fault]]

@@ -111,6 +111,7 @@ targets:
 | `make early` | `signoff run --early` on both levels |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, after `make signoff` |
 | `make signoff-reset-start` | the six random-start reset runs of `reset_start_tb` on both levels' final netlists, as `make signoff` runs them |
+| `make bench-case CASE=end_release` | one run of the testbench `enping_scp_tb` on one case in Verilator, with the RTL's assertions on; the planted faults of the extra bench cases use it |
 | `make signoff-gate-offset` | the column gap between each clock gate and its root buffer on both levels' final databases, as `make signoff` runs it |
 
 Both levels build their clock trees by plan (`flow/lib/clock_plan.tcl`,
