@@ -41,28 +41,31 @@ proc gate_skew_behind {gate} {
   return $names
 }
 
-# Instance that launches the worst path to a pin. A port's input delay
+# Instances that launch the worst path to a pin. A port's input delay
 # counts from a reference register's clock pin (at_mean_arrival in the
-# constraints), so for a port that register stands for the launch. Returns
-# "" where neither is known.
+# constraints), so for a port that register stands for the launch. Each
+# reading of the constraints (the ECO reads them again at every change of
+# mode) can choose another reference, and every register chosen in the
+# session is returned. Returns an empty list where none is known.
 proc gate_skew_launch {pin} {
   set path_end [lindex [find_timing_paths -path_delay max -to [get_pins $pin]] 0]
   if {$path_end eq ""} {
-    return ""
+    return {}
   }
-  set start [get_full_name [get_property $path_end startpoint]]
-  if {![string match */* $start]} {
+  set starts [list [get_full_name [get_property $path_end startpoint]]]
+  if {![string match */* [lindex $starts 0]]} {
     set clock [get_full_name [get_property $path_end startpoint_clock]]
-    set references [array names ::clock_arrival::chosen $clock,*]
-    if {[llength $references] != 1} {
-      return ""
+    set starts [lmap reference [array names ::clock_arrival::chosen $clock,*] {
+      string range $reference [string length $clock,] end
+    }]
+  }
+  set insts {}
+  foreach start $starts {
+    if {[regexp {^(.*)/[^/]+$} $start -> inst]} {
+      lappend insts $inst
     }
-    set start [string range [lindex $references 0] [string length $clock,] end]
   }
-  if {![regexp {^(.*)/[^/]+$} $start -> inst]} {
-    return ""
-  }
-  return $inst
+  return $insts
 }
 
 proc gate_skew_slack {pin} {
@@ -98,10 +101,16 @@ proc eco_gate_skew {buffer margin max_buffers} {
     # rst_n, rose from -0.101 to -0.086 ns with a buffer of 0.23 ns at the
     # fast corner, and four fast-corner hold misses into its registers
     # remained at sign-off). Such an enable is left to the setup repair.
-    set launch [gate_skew_launch $name/GATE]
-    if {$launch ne "" && [dict exists [gate_skew_behind $inst] $launch]} {
+    set behind [gate_skew_behind $inst]
+    set launch {}
+    foreach start [gate_skew_launch $name/GATE] {
+      if {[dict exists $behind $start]} {
+        lappend launch $start
+      }
+    }
+    if {[llength $launch]} {
       puts [format "eco: clock gate %s enable slack %s ns, launched from %s behind the gate, left to the setup repair" \
-          $name $before $launch]
+          $name $before [lindex $launch 0]]
       continue
     }
     set count 0
