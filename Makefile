@@ -42,6 +42,28 @@ endef
 
 content-force:
 
+# The trunk pass, in a session of its own. The detailed router can stop on a
+# pin that it finds no access point for (DRT-1231): the top's first ECO round
+# of run 25 stopped so on a trunk net's driver that the pass had left as the
+# ECO routed it. The router's state is lost then, so the stage's input, which
+# is routed and repaired, goes on without the pass, and the log says so; the
+# trunk rule check counts what the pass would have straightened. Any other
+# failure stops the build.
+# $(call trunk_pass,LOG,ENVIRONMENT,STAGE_DIR,INPUT_DB)
+define trunk_pass
+	@mkdir -p $(dir $(1)) $(3)
+	@echo "flow: $(notdir $(basename $(1)))"
+	@( $(2) STAGE_DIR=$(3) ROUTED_DB=$(4) $(OPENROAD) -no_init -exit flow/lib/trunk_route.tcl ) > $(1) 2>&1 \
+	  || { if grep -q 'DRT-1231' $(1); then \
+	         grep 'DRT-1231' $(1) | head -3; \
+	         cp $(4) $(3)/routed.odb; \
+	         for view in final.def final.v; do \
+	           if [ -f $(dir $(4))$$view ]; then cp $(dir $(4))$$view $(3)/$$view; fi; \
+	         done; \
+	         echo "trunk access: the router stopped on a pin without access point (DRT-1231); the input database goes on without the pass" | tee -a $(1); \
+	       else tail -30 $(1); echo "flow: $(1) failed"; exit 1; fi; }
+endef
+
 # A stage's log is kept, and its database copied into place only when the
 # tool exits cleanly. $(call run_stage,LOG,COMMAND)
 define run_stage
@@ -191,9 +213,7 @@ $(CHANNEL)/routed.odb: $(STAMPS)/route-scp_channel.sha
 	  DESIGN=scp_channel STAGE_DIR=$(CHANNEL)/route_extract FINAL_DB=$(CHANNEL)/route/routed.odb \
 	  $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
 	@cat $(CHANNEL)/route_extract/routed.rpt
-	$(call run_stage,$(CHANNEL)/logs/route_trunk.log,\
-	  DESIGN=scp_channel STAGE_DIR=$(CHANNEL)/route_trunk ROUTED_DB=$(CHANNEL)/route/routed.odb \
-	  $(OPENROAD) -no_init -exit flow/lib/trunk_route.tcl)
+	$(call trunk_pass,$(CHANNEL)/logs/route_trunk.log,DESIGN=scp_channel,$(CHANNEL)/route_trunk,$(CHANNEL)/route/routed.odb)
 	@cp $(CHANNEL)/route_trunk/routed.odb $@
 	@grep -E 'Total wire length|Total number of vias|Number of violations' $(CHANNEL)/logs/detail_route.log | tail -3
 	@grep -E 'trunk access|Number of violations' $(CHANNEL)/logs/route_trunk.log | tail -8
@@ -219,9 +239,7 @@ $(CHANNEL)/final.odb: $(STAMPS)/eco-scp_channel.sha
 	  DESIGN=scp_channel STAGE_DIR=$(CHANNEL)/eco ROUTED_DB=$(CHANNEL)/routed.odb ROUTED_SPEF=$(CHANNEL)/routed.spef \
 	  $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
 	@cat $(CHANNEL)/eco/eco.rpt
-	$(call run_stage,$(CHANNEL)/logs/eco_trunk.log,\
-	  DESIGN=scp_channel STAGE_DIR=$(CHANNEL)/eco_trunk ROUTED_DB=$(CHANNEL)/eco/final.odb \
-	  $(OPENROAD) -no_init -exit flow/lib/trunk_route.tcl)
+	$(call trunk_pass,$(CHANNEL)/logs/eco_trunk.log,DESIGN=scp_channel,$(CHANNEL)/eco_trunk,$(CHANNEL)/eco/final.odb)
 	@grep -E 'trunk access|Number of violations' $(CHANNEL)/logs/eco_trunk.log | tail -8
 	@cp $(CHANNEL)/eco_trunk/final.def $(CHANNEL)/final.def
 	@cp $(CHANNEL)/eco_trunk/final.v $(CHANNEL)/final.v

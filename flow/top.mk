@@ -98,9 +98,7 @@ $(TOP)/routed.odb: $(STAMPS)/route-enping_scp.sha
 	  $(TOP_ENV) STAGE_DIR=$(TOP)/route_extract FINAL_DB=$(TOP)/route/routed.odb \
 	  $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
 	@cat $(TOP)/route_extract/routed.rpt
-	$(call run_stage,$(TOP)/logs/route_trunk.log,\
-	  $(TOP_ENV) STAGE_DIR=$(TOP)/route_trunk ROUTED_DB=$(TOP)/route/routed.odb \
-	  $(OPENROAD) -no_init -exit flow/lib/trunk_route.tcl)
+	$(call trunk_pass,$(TOP)/logs/route_trunk.log,$(TOP_ENV),$(TOP)/route_trunk,$(TOP)/route/routed.odb)
 	@cp $(TOP)/route_trunk/routed.odb $@
 	@grep -E 'Total wire length|Total number of vias|Number of violations' $(TOP)/logs/detail_route.log | tail -3
 	@grep -E 'trunk access|Number of violations' $(TOP)/logs/route_trunk.log | tail -8
@@ -127,9 +125,7 @@ $(TOP)/eco_first.odb: $(STAMPS)/eco-enping_scp.sha
 	  $(TOP_ENV) STAGE_DIR=$(TOP)/eco ROUTED_DB=$(TOP)/routed.odb ROUTED_SPEF=$(TOP)/routed.spef \
 	  $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
 	@cat $(TOP)/eco/eco.rpt
-	$(call run_stage,$(TOP)/logs/eco_trunk.log,\
-	  $(TOP_ENV) STAGE_DIR=$(TOP)/eco_trunk ROUTED_DB=$(TOP)/eco/final.odb \
-	  $(OPENROAD) -no_init -exit flow/lib/trunk_route.tcl)
+	$(call trunk_pass,$(TOP)/logs/eco_trunk.log,$(TOP_ENV),$(TOP)/eco_trunk,$(TOP)/eco/final.odb)
 	@grep -E 'trunk access|Number of violations' $(TOP)/logs/eco_trunk.log | tail -8
 	$(call run_stage,$(TOP)/logs/eco_extract.log,\
 	  $(TOP_ENV) STAGE_DIR=$(TOP)/eco_extract FINAL_DB=$(TOP)/eco_trunk/routed.odb \
@@ -176,9 +172,7 @@ $(TOP)/final.odb: $(STAMPS)/eco2-enping_scp.sha
 	  $(TOP_ENV) STAGE_DIR=$(TOP)/eco2 ROUTED_DB=$(TOP)/eco_first.odb ROUTED_SPEF=$(TOP)/eco_first.spef \
 	  CLOCK_TABLE=$(CLOCK_FLAT)/arrivals.txt $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
 	@cat $(TOP)/eco2/eco.rpt
-	$(call run_stage,$(TOP)/logs/eco2_trunk.log,\
-	  $(TOP_ENV) STAGE_DIR=$(TOP)/eco2_trunk ROUTED_DB=$(TOP)/eco2/final.odb \
-	  $(OPENROAD) -no_init -exit flow/lib/trunk_route.tcl)
+	$(call trunk_pass,$(TOP)/logs/eco2_trunk.log,$(TOP_ENV),$(TOP)/eco2_trunk,$(TOP)/eco2/final.odb)
 	@grep -E 'trunk access|Number of violations' $(TOP)/logs/eco2_trunk.log | tail -8
 	@cp $(TOP)/eco2_trunk/final.def $(TOP)/final.def
 	@cp $(TOP)/eco2_trunk/final.v $(TOP)/final.v

@@ -139,6 +139,14 @@ proc eco_gate_skew {buffer margin max_buffers} {
         $clock_pin connect $net
         odb::dbInst_destroy $cell
         odb::dbNet_destroy $cell_net
+        # The reconnected clock net has lost its extracted parasitics, and
+        # without them the gate's enable read 0.12 ns worse than before the
+        # trial (run 24: u_resampler_gate at -0.267 ns against -0.146 ns),
+        # which the repairs that follow would act on. Reading the routed
+        # extraction again gives the net its wires back.
+        if {[info exists ::env(ROUTED_SPEF)]} {
+          flow_read_spef $::env(ROUTED_SPEF)
+        }
         break
       }
       set slack $after
