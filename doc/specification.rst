@@ -887,7 +887,12 @@ router runs again until it reports no violation. A trunk net whose wire the
 antenna repair takes away, because it gets a diode or a jumper, has no route
 guide in that session and would stay open, so it gets its wire back without
 the new diode and its antenna is left to the ECO, and a trunk net still
-without wire stops the stage. During each of those
+without wire stops the stage. Up to three antenna rounds run while nets other
+than those restored trunk nets are over the ratio; after the last ECO round
+no ECO follows, and a restored trunk net's antenna stands as a miss. Where the
+router stops on a pin that it finds no access point for (DRT-1231), its state
+is lost, and the stage's input, routed and repaired, goes on without the
+pass, with a line in the stage's log. During each of those
 routes every trunk wire is fixed and covered by an obstruction of its true
 shape grown by 0.21 um, because the router reads a stored wire at the
 layer's default width and would otherwise keep only the minimum spacing from

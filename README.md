@@ -126,22 +126,28 @@ clock cells, the hold cells, the arrival spread and the clock power.
 Each level's flow ends in a scripted closure stage on the routed database
 (`flow/lib/eco.tcl`, `make eco-<level>`). It reads the routed parasitics;
 in the top's first round it brings the partition clock pins together; it puts clock buffers ahead of clock
-gates whose enable misses setup (`flow/lib/gate_skew.tcl`); it delays
+gates whose enable misses setup and is launched from outside the gate's own
+tree, and keeps a buffer only where it raises that slack
+(`flow/lib/gate_skew.tcl`); it delays
 register groups that arrive early into the level's clock window
 (`flow/lib/clock_trim.tcl`), on the partition's own arrivals and, in the
 top's second round, on a flat table of both levels' arrivals
 (`flow/lib/clock_flat.tcl`); it splits clock
-buffers that break the fanout limit or the clock slew target, and moves a
+buffers that break the fanout limit or the clock slew target, the twin of a
+buffer held at its planned place staying beside it, and moves a
 register that hangs on a branch clock net with too slow a slew to the
-nearest leaf buffer's net; it repairs slew, capacitance, hold (to 0.05 ns) and setup,
+nearest leaf buffer's net; it repairs slew, capacitance, hold (to 0.05 ns, with hold buffers kept 0.1 ns from a setup miss) and setup,
 puts one buffer ahead of a partition input that is still short of hold,
 then repairs slew and capacitance once more on
 placement estimates for the nets that the repairs created; it legalizes only
 the cells that changed, reroutes the changed nets and the clock nets whose
 pins changed, keeping the other clock wires, and repairs antennas on the
 detailed routes. The trunk pass then runs on its output
-(`flow/lib/trunk_route.tcl`), and the GDS, the extraction and the
-partition's views are written from the pass's database. At the top the stage runs twice,
+(`flow/lib/trunk_route.tcl`), with antenna rounds while nets other than the
+trunk nets it restores are over the ratio; where its router stops on a pin
+without access point (DRT-1231) the stage's input goes on without the pass,
+and the log says so. The GDS, the extraction and the
+partition's views are written from the stage's database. At the top the stage runs twice,
 the second round on the first round's own extraction, so that the nets that
 the first round created are repaired on extracted parasitics (`make
 eco-first-enping_scp` stops after the first round). At the top, setup
