@@ -26,14 +26,17 @@ and 14,000 for the top. The resamplers have four taps (``INTERP_TAPS`` = 4,
 6,069 cells each in run 24), and the
 arithmetic units take about twice their planned cells, because the kit has
 no full-adder cell (run 01), and full scan and hold repair add more (runs 06,
-07 and 11). The outlines in section 9 are sized on the measured figures.
+07 and 11). The outlines in section 9 were sized on the two-tap design of
+run 14 (23,911 and 27,491 cells synthesized, 159,606 routed in all). With
+four taps the partition fills 53.79% of its fixed outline against the 53%
+of its utilization target (run 28), a listed miss.
 
 =============== ============ ================ =============== ==========
 level           planned      synthesized      routed          run
 =============== ============ ================ =============== ==========
-``scp_channel`` 17,000       23,911           30,901          14
-``enping_scp``  14,000       27,491           36,002          14
-whole design    82,000                        159,606         14
+``scp_channel`` 17,000       27,567           34,235          24
+``enping_scp``  14,000       31,766           39,614          24
+whole design    82,000                        176,554         24
 =============== ============ ================ =============== ==========
 
 1.1 Data flow

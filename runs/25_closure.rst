@@ -98,3 +98,53 @@ with setup +0.100 ns (``fft_tready`` into ``u_output_stage.cell_417/GATE``,
 slow corner), hold +0.045 ns (``u_nco.lookup_valid`` into
 ``u_nco.lookup_payload[16]`` SCD, fast corner), 34,231 placed cells and a
 utilization of 53.79%.
+
+Top
+---
+
+The top synthesized to 31,766 cells. Its first ECO round ended at setup
++0.125 ns and hold -0.011 ns in its own timing (+0.006 ns with the fast
+corner's own derates), with no net over the antenna ratio and 40,051
+cells. In that round the router laid the trunk net
+``clknet_tap_registers_gates_0_0_1`` again at minimum width, with its Via1
+on the driver's X pin at (708.2, 344.8) um, beside the VSS via stack of a
+TopMetal1 strap; at the route stage the pass had reached that pin at
+(702.2, 346.9) um. The two router sessions that followed found no access
+point on ``clkbuf_tap_registers_gates_0_0_1/X``::
+
+    [ERROR DRT-1231] Pin clkbuf_tap_registers_gates_0_0_1/X does not have access point
+
+The first round's trunk pass stopped so, and its input went on without the
+pass, as commit ``cba7bea`` provides. The second ECO round then stopped in
+its own detailed route on the same pin (``eco.tcl``, line 891), so the top
+has no final database in run 28::
+
+    signoff: the top was not built, so its sign-off, its reset runs and the
+    own checks, which read it, were not run
+
+The partition's random-start reset runs and their bad input passed. Run
+28's ``--record`` wrote the partition's figures into ``runs/signoff.csv``;
+they are not committed, because the top has none, and the file keeps run
+19's.
+The top's sign-off, its reset runs, flat timing, the clock tree, the trunk
+rule, utilization, gate offset and every other own check were not run in
+run 28, and their last figures are run 24's. The cause of the lost access
+point (the minimum-width reroute of a trunk net by the ECO's router, and
+why the next sessions see no access point where the ECO's own did) is not
+established; the ECO has no step that keeps a trunk net's pin access when
+its wire is laid again.
+
+What run 28 leaves
+==================
+
+=========================== ================================ ==========================
+item                        run 24                           run 28
+=========================== ================================ ==========================
+partition sign-off          FAIL: setup -0.006, hold -0.013  PASS: setup +0.100, hold
+                            ns                               +0.045 ns
+partition placed cells      34,235                           34,231
+partition utilization       53.79%                           53.79%
+top                         FAIL: setup -0.023 ns, 2         not built: second ECO round
+                            antenna nets, 3 clock pins over  stopped on DRT-1231
+                            the slew limit
+=========================== ================================ ==========================

@@ -112,6 +112,9 @@ run level                      stage reached  WNS ns  TNS ns  hold ns overflow  
 23  scp_channel, four taps     ECO            -0.182  -0.85   -0.180  --         0     515,299
 24  scp_channel, four taps     sign-off       -0.006  --      -0.013  --         0     511,200
 24  enping_scp, four taps      sign-off       -0.023  --      +0.023  --         0     564,660
+25  scp_channel, no gate delay sign-off       +0.080  --      +0.048  --         0     511,084
+28  scp_channel, closure mends sign-off       +0.100  --      +0.045  --         0     511,098
+28  enping_scp                 first ECO      +0.125  0.00    -0.011  --         --    568,285
 === ========================== ============== ======= ======= ======= ========== ===== =============
 
 Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
@@ -124,7 +127,10 @@ Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
 ``15_clean_signoff.rst``, ``16_clean_signoff.rst``, ``16_worst_paths.rst``,
 ``17_clean_signoff.rst``, ``17_worst_paths.rst``, ``18_clean_signoff.rst``,
 ``18_worst_paths.rst``, ``19_clean_signoff.rst``, ``19_worst_paths.rst``
-``20_clock_plan.rst``, ``21_planned_trees.rst`` and ``22_four_taps.rst``. Run 21 is the first
+``20_clock_plan.rst``, ``21_planned_trees.rst``, ``22_four_taps.rst`` and
+``25_closure.rst``. Run 28 is the clean run of the closure mends; its top
+stopped in the second ECO round on a pin without access point, so the top
+row is its first ECO round's own timing (run 25 record). Run 21 is the first
 clean run of the planned trees; its top stopped in the first ECO round
 (run 21 record), so it is no release. Run 20 holds the trials of the planned clock
 trees on copies of run 19's build: 20a and 20b are the partition's and the

@@ -37,15 +37,24 @@ Since then the RTL has four-tap resamplers, as the requirements ask (it had
 two), a sweep-end release that serves each sweep on its own, a marker capture
 whose held event the laser reset never clears, and a correction assertion
 that allows a skipped sweep's late correction; the reference model holds its
-own tap count. Run 24, one `make signoff` of that RTL from a clean checkout
-(commit `5eb75ae`), did **not** sign off: the partition misses setup by
-0.006 ns and hold by 0.013 ns, the top misses setup by 0.023 ns and has two
-nets over the antenna rule and three clock pins over the clock slew limit,
-partition utilization is 53.79% against 53%, and the trunk rule still fails.
-DRC, LVS, IR drop, bench, coverage, mutants and the planted faults pass at
-both levels. Each miss is in `signoff/pending` and the run 24 record
-(`runs/22_four_taps.rst`); the targets table below still gives release 1.2's
-figures. The RTL was frozen at commit `da7c484` before these mends. Later RTL
+own tap count. Run 24, one `make signoff` of that RTL (commit `5eb75ae`),
+did not sign off at either level (runs 22 to 24 record). The ECO and trunk
+pass were mended for its causes, and run 28, one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit `cba7bea` with an
+empty build folder, signed off the partition (`SIGNOFF PASS scp_channel`,
+setup +0.100 ns, hold +0.045 ns, 30 checks passed; its random-start reset runs
+passed). The top was **not built**: its second ECO round stopped in the
+detailed router on a pin without access point (DRT-1231 at
+`clkbuf_tap_registers_gates_0_0_1/X`, whose trunk net the first round had
+laid again at minimum width), so the top's sign-off and the project's own
+checks did not run in run 28 (runs 25 to 28 record, `runs/25_closure.rst`). The
+design is **not signed off**, and there is no release of the four-tap RTL.
+Partition utilization is 53.79% against 53%, and the trunk rule still fails
+(run 24's figures). Each item is in `signoff/pending`. The targets table
+below gives run 28's figures for the partition and run 24's or release
+1.2's elsewhere, each with its run. No ECO script or metal patch of an
+earlier layout is kept outside the flow: every ECO step runs as a stage of
+`make`. The RTL was frozen at commit `da7c484` before these mends. Later RTL
 changes need a reason from a report, a review or a failing test. The outlines
 are fixed in the specification: partition 2,380 x 560 um, top 3,331 x 2,340 um.
 
@@ -56,10 +65,10 @@ measured figure and the run that gave it. Run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, partition | 7.14 ns | sign-off setup +0.220 ns, hold +0.041 ns (`SIGNOFF PASS scp_channel`, planned clock trees); +0.113 and +0.028 ns in release 1.2 (run 19) | run 21 |
-| clk_core period, top | 7.14 ns | sign-off setup +0.132 ns, hold +0.049 ns (`SIGNOFF PASS enping_scp`) | run 19 |
+| clk_core period, partition | 7.14 ns | sign-off setup +0.100 ns, hold +0.045 ns (`SIGNOFF PASS scp_channel`, four-tap RTL); run 24: -0.006 and -0.013 ns; release 1.2: +0.113 and +0.028 ns (run 19) | run 28 |
+| clk_core period, top | 7.14 ns | four-tap RTL: not built in run 28 (second ECO round stopped, DRT-1231); run 24: setup -0.023 ns, hold +0.023 ns. Release 1.2: setup +0.132 ns, hold +0.049 ns (`SIGNOFF PASS enping_scp`, run 19) | runs 28, 24, 19 |
 | Sustained throughput per channel | 140 MS/s | 140.06 MS/s | bench `+test=workload`, run 19 |
-| Partition utilization | 53% | 52.77% routed | run 19 |
+| Partition utilization | 53% | 53.79% routed (not met, four-tap resamplers in the fixed outline); release 1.2: 52.77% (run 19) | run 28 |
 | Channels between partitions | at most 30 um | 20 um | run 19 |
 | Band between the partition SRAMs | no overflow | 62.7% of the free sites in the final database, fill excluded, and 58.0% of the band's area (44.8% placed in run 06). No global-route overflow at either level, from a rerun of the global router on the route stage's databases | run 19 |
 | Resampler | 4 taps | 4 taps (`INTERP_TAPS`), 6,069 cells a resampler; the model's own tap count fails the bench on any other | run 24 |
@@ -78,8 +87,8 @@ measured figure and the run that gave it. Run records are in `runs/`.
 | Scan | full scan, chains by clock | 810, 811, 810, 811 in each partition, top 848, 849, 848, 849 (clk_core) and 32 (clk_laser); shift simulation passes on every chain | run 18 |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels, with seven reasoned exclusions at each | run 18 |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20, partition 29 of 30 and 19 of 20; every survivor has a reason in doc/verification.rst | run 19 |
-| Partition size | about 17,000 cells | 23,911 synthesized, 30,930 placed after the ECO | run 18 |
-| Top size | about 14,000 cells | 27,491 synthesized, 36,052 placed after the ECO | run 18 |
+| Partition size | about 17,000 cells | 27,567 synthesized, 34,231 placed after the ECO (four taps) | run 28 |
+| Top size | about 14,000 cells | 31,766 synthesized, 39,614 placed after the ECO (four taps) | run 24 |
 
 The IR drop figures take the block's own supply pins as ideal sources. The
 drop along the SoC's straps to those pins is the SoC's share (the
