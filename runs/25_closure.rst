@@ -131,8 +131,11 @@ rule, utilization, gate offset and every other own check were not run in
 run 28, and their last figures are run 24's. The cause of the lost access
 point (the minimum-width reroute of a trunk net by the ECO's router, and
 why the next sessions see no access point where the ECO's own did) is not
-established; the ECO has no step that keeps a trunk net's pin access when
-its wire is laid again.
+established. ``pin_access`` alone on the first round's database, in a
+session of its own, found access points for every pin, with the trunk nets'
+wires as stored, written FIXED, and FIXED and fenced as the pass and the
+ECO route them; so the stop comes from the detailed router's own run, which
+was not taken further in this session.
 
 What run 28 leaves
 ==================
