@@ -330,9 +330,9 @@ the sweep have been written, or when the sweep's end has been written. The
 minimum lag is ``L_min(O) = O/2 + 64`` (96, 128, 192 and 320), made of ``O/2``
 to reach the load point, 48 cycles of correction latency and 16 cycles of
 pipeline. The read side never starts a sweep before the previous sweep has
-been read completely. Between two sweeps the read side pauses for P cycles,
-so with full-rate input the flyback must last at least L + P - 1,024 cycles.
-P is at most 64 cycles.
+been read completely. Between two sweeps the read side pauses for up to P
+cycles, so with full-rate input every flyback must last at least P cycles.
+P is at most 96 cycles.
 
 If a sample arrives when 1,024 samples are held, it is dropped and the sticky
 flag ``status_overflow`` of that channel is set. The kept samples written
