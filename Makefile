@@ -64,6 +64,25 @@ define trunk_pass
 	       else tail -30 $(1); echo "flow: $(1) failed"; exit 1; fi; }
 endef
 
+# An ECO round that stops on a pin without access point lists the pin's net
+# in STAGE_DIR/reroute.nets and says "eco: start again" (eco.tcl, eco_route).
+# It is started again, up to four times in all, with the list of the starts
+# before it; the first start begins with an empty list, and the log of each
+# start that stopped so is kept beside the last.
+# $(call eco_stage,LOG,COMMAND,STAGE_DIR)
+define eco_stage
+	@mkdir -p $(dir $(1)) $(3)
+	@echo "flow: $(notdir $(basename $(1)))"
+	@rm -f $(3)/reroute.nets $(1).start*
+	@for start in 1 2 3 4; do \
+	   if ( $(2) ) > $(1) 2>&1; then exit 0; fi; \
+	   if ! grep -q 'eco: start again' $(1); then tail -30 $(1); echo "flow: $(1) failed"; exit 1; fi; \
+	   grep -o 'eco: start again.*' $(1) | head -1; \
+	   cp $(1) $(1).start$$start; \
+	 done; \
+	 tail -30 $(1); echo "flow: $(1) failed, still a pin without access point after four starts"; exit 1
+endef
+
 # A stage's log is kept, and its database copied into place only when the
 # tool exits cleanly. $(call run_stage,LOG,COMMAND)
 define run_stage
@@ -235,9 +254,9 @@ $(eval $(call content_stamp,eco-scp_channel,$(CHANNEL)/routed.odb $(CHANNEL)/rou
   flow/lib/gate_skew.tcl flow/lib/clock_trim.tcl flow/lib/clock_share.tcl $(TRUNK_ROUTE) $(CHANNEL_SETUP)))
 
 $(CHANNEL)/final.odb: $(STAMPS)/eco-scp_channel.sha
-	$(call run_stage,$(CHANNEL)/logs/eco.log,\
+	$(call eco_stage,$(CHANNEL)/logs/eco.log,\
 	  DESIGN=scp_channel STAGE_DIR=$(CHANNEL)/eco ROUTED_DB=$(CHANNEL)/routed.odb ROUTED_SPEF=$(CHANNEL)/routed.spef \
-	  $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
+	  $(OPENROAD) -no_init -exit flow/lib/eco.tcl,$(CHANNEL)/eco)
 	@cat $(CHANNEL)/eco/eco.rpt
 	$(call trunk_pass,$(CHANNEL)/logs/eco_trunk.log,DESIGN=scp_channel,$(CHANNEL)/eco_trunk,$(CHANNEL)/eco/final.odb)
 	@grep -E 'trunk access|Number of violations' $(CHANNEL)/logs/eco_trunk.log | tail -8

@@ -121,9 +121,9 @@ $(eval $(call content_stamp,eco-enping_scp,$(TOP)/routed.odb $(TOP)/routed.spef 
   $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/repair.tcl $(TRUNK_ROUTE) flow/lib/extract.tcl $(TOP_SETUP)))
 
 $(TOP)/eco_first.odb: $(STAMPS)/eco-enping_scp.sha
-	$(call run_stage,$(TOP)/logs/eco.log,\
+	$(call eco_stage,$(TOP)/logs/eco.log,\
 	  $(TOP_ENV) STAGE_DIR=$(TOP)/eco ROUTED_DB=$(TOP)/routed.odb ROUTED_SPEF=$(TOP)/routed.spef \
-	  $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
+	  $(OPENROAD) -no_init -exit flow/lib/eco.tcl,$(TOP)/eco)
 	@cat $(TOP)/eco/eco.rpt
 	$(call trunk_pass,$(TOP)/logs/eco_trunk.log,$(TOP_ENV),$(TOP)/eco_trunk,$(TOP)/eco/final.odb)
 	@grep -E 'trunk access|Number of violations' $(TOP)/logs/eco_trunk.log | tail -8
@@ -168,9 +168,9 @@ $(eval $(call content_stamp,eco2-enping_scp,$(TOP)/eco_first.odb $(TOP)/eco_firs
   $(TRUNK_ROUTE) $(TOP_SETUP)))
 
 $(TOP)/final.odb: $(STAMPS)/eco2-enping_scp.sha
-	$(call run_stage,$(TOP)/logs/eco2.log,\
+	$(call eco_stage,$(TOP)/logs/eco2.log,\
 	  $(TOP_ENV) STAGE_DIR=$(TOP)/eco2 ROUTED_DB=$(TOP)/eco_first.odb ROUTED_SPEF=$(TOP)/eco_first.spef \
-	  CLOCK_TABLE=$(CLOCK_FLAT)/arrivals.txt $(OPENROAD) -no_init -exit flow/lib/eco.tcl)
+	  CLOCK_TABLE=$(CLOCK_FLAT)/arrivals.txt $(OPENROAD) -no_init -exit flow/lib/eco.tcl,$(TOP)/eco2)
 	@cat $(TOP)/eco2/eco.rpt
 	$(call trunk_pass,$(TOP)/logs/eco2_trunk.log,$(TOP_ENV),$(TOP)/eco2_trunk,$(TOP)/eco2/final.odb)
 	@grep -E 'trunk access|Number of violations' $(TOP)/logs/eco2_trunk.log | tail -8

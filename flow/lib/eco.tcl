@@ -851,7 +851,33 @@ dict for {name pins} $after_nets {
   }
   incr rerouted
 }
-puts "eco: $rerouted nets to route again"
+
+# Nets that an earlier start of this stage found with a pin without access
+# point (eco_route below) lose their wires too
+proc eco_listed_nets {} {
+  set path $::stage_dir/reroute.nets
+  if {![file exists $path]} {
+    return {}
+  }
+  set handle [open $path]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  return $names
+}
+
+set listed 0
+foreach name [eco_listed_nets] {
+  set net [[flow_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: listed net $name is not in the database"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  incr listed
+}
+puts "eco: $rerouted nets to route again, $listed of them listed by an earlier start"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_eco.rpt
 flow_mark "global route"
 
@@ -863,6 +889,44 @@ flow_mark "global route"
 # below the minimum area in the first full run). Clock nets whose pins
 # stayed keep their wires, fixed and fenced as the trunk pass leaves them,
 # and a clock net is routed again only when its pins change.
+#
+# The router can stop with DRT-1231, a pin without access point, on a net
+# whose stored wire it reads, though pin access alone on the same database
+# finds the pin and the router routes the net once its wire is cleared (run
+# 28: clkbuf_tap_registers_gates_0_0_1/X at the top, whose trunk net the
+# first round's router had laid beside a VSS via stack). The router keeps its
+# own copy of the design for the rest of a session, so it cannot start again
+# here: in a trial its second start read 11,092 violations. The pin's net is
+# added to the stage's list and the stage stops; the Makefile starts it
+# again, and that start clears the listed nets' wires with the edited ones.
+proc eco_route {} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc      $::stage_dir/drc.rpt \
+      -droute_end_iter 64 \
+      -verbose         1
+  } message options]
+  set text [utl::teeStringEnd]
+  if {!$failed} return
+  if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+    return -options $options $message
+  }
+  set inst [[flow_block] findInst $inst_name]
+  set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
+  if {$net eq "NULL"} {
+    error "eco: DRT-1231 on $inst_name/$pin_name, which is on no net"
+  }
+  set name [$net getName]
+  if {$name in [eco_listed_nets]} {
+    error "eco: DRT-1231 on $inst_name/$pin_name again, with the wires of its net $name cleared"
+  }
+  set handle [open $::stage_dir/reroute.nets a]
+  puts $handle $name
+  close $handle
+  error "eco: start again: DRT-1231 on $inst_name/$pin_name, net $name listed for clearing"
+}
+
 proc eco_detailed_route {} {
   set cleared 0
   set now [eco_clock_pins]
@@ -879,10 +943,7 @@ proc eco_detailed_route {} {
   }
   trunk_access_fence
   puts "eco: wires of $cleared clock nets cleared, [llength $kept] trunk nets kept"
-  detailed_route \
-    -output_drc      $::stage_dir/drc.rpt \
-    -droute_end_iter 64 \
-    -verbose         1
+  eco_route
   trunk_access_unfence
   trunk_access_release
   set ::eco_routed_clock_pins [eco_clock_pins]
