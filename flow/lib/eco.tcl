@@ -865,6 +865,64 @@ proc eco_listed_nets {} {
   return $names
 }
 
+# A kept trunk wire whose metal touches another net's. The router checks
+# the pads of a trunk net's vias against the wires beside them only in the
+# session that lays them: in run 28 the top's first round routed a new trunk
+# net with Via2_XX, whose Metal2 pad is 0.29 um wide across Metal2's tracks,
+# between the Via1 pads of two pins 0.48 um apart, and reported no
+# violation, though the pad overlapped each by 5 nm. The next session's
+# router, with that trunk wire fixed and the pins' nets unable to move, still
+# had 6 shorts after 8 iterations. Such a trunk net loses its wire and is
+# routed again with the edited nets.
+proc eco_touches {self layer box} {
+  lassign $box x0 y0 x1 y1
+  for {set i [expr {$x0 / $::access_bucket}]} {$i <= $x1 / $::access_bucket} {incr i} {
+    for {set j [expr {$y0 / $::access_bucket}]} {$j <= $y1 / $::access_bucket} {incr j} {
+      if {![dict exists $::access_index "$layer,$i,$j"]} continue
+      foreach entry [dict get $::access_index "$layer,$i,$j"] {
+        lassign $entry owner other
+        if {$owner eq $self} continue
+        lassign $other c0 d0 c1 d1
+        if {$c0 <= $x1 && $c1 >= $x0 && $d0 <= $y1 && $d1 >= $y0} {
+          return $owner
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc eco_trunk_shorts {} {
+  access_index [flow_block]
+  set shorted {}
+  foreach net [access_trunk_nets [flow_block]] {
+    set name [$net getName]
+    set other ""
+    foreach item [access_items [$net getWire]] {
+      foreach shape [access_shapes $item] {
+        set other [eco_touches $name {*}$shape]
+        if {$other ne ""} {
+          puts "eco: trunk net $name touches $other on [lindex $shape 0] at [lindex $shape 1]"
+          break
+        }
+      }
+      if {$other ne ""} break
+    }
+    if {$other ne ""} {
+      lappend shorted $net
+    }
+  }
+  unset ::access_index
+  return $shorted
+}
+
+set shorted 0
+foreach net [eco_trunk_shorts] {
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+  incr shorted
+}
+
 set listed 0
 foreach name [eco_listed_nets] {
   set net [[flow_block] findNet $name]
@@ -877,7 +935,7 @@ foreach name [eco_listed_nets] {
   }
   incr listed
 }
-puts "eco: $rerouted nets to route again, $listed of them listed by an earlier start"
+puts "eco: $rerouted nets to route again, $shorted of them trunk nets touching another net, $listed listed by an earlier start"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_eco.rpt
 flow_mark "global route"
 
