@@ -958,6 +958,30 @@ to the router unfixed, it rerouted them badly (open at buffer pins and below
 the minimum area on Metal4 and Metal5), and each ECO round then cleared and
 routed every clock net again, which laid new jogs at the pins.
 
+The ECO's detailed router can stop with DRT-1231, a pin without access point,
+on a net that has a stored wire. In run 28 it stopped so at the top on
+``clkbuf_tap_registers_gates_0_0_1/X``, a trunk driver whose net the first
+round's router had laid at minimum width beside a VSS via stack; on that
+database it stopped whether the net's wire was fixed or routed, and routed
+the net once the wire was cleared. The router keeps its own copy of the
+design for the rest of a session and cannot start again in it, so the round
+appends the pin's net to ``reroute.nets`` in its stage folder and stops, and
+make starts the round again (``eco_stage`` in the Makefile), up to four starts
+in all. Each start clears the listed nets' wires with the edited nets' before
+the incremental global route. A stage begins with an empty list, the log of
+each start that stopped is kept beside the stage's log, and a pin that stops
+the router again with its net cleared fails the stage.
+
+The router also checks the pads of a trunk net's vias against the wires
+beside them only in the session that lays them. In run 28 the top's first
+round routed a new trunk net with a Via2_XX pad, 0.29 um wide across
+Metal2's tracks, between the Via1 pads of two pins 0.48 um apart, overlapping
+each by 5 nm, and reported no violation; in the next round that trunk wire was
+kept fixed, the pins' nets could not move, and the router stayed at 6 shorts.
+Before its incremental global route each round therefore indexes the wires
+as the trunk pass does, and every kept trunk net whose metal touches another
+net's metal loses its wire and is routed again, with a line in the log.
+
 10.6 ECO clock steps
 --------------------
 

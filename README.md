@@ -151,7 +151,11 @@ then repairs slew and capacitance once more on
 placement estimates for the nets that the repairs created; it legalizes only
 the cells that changed, reroutes the changed nets and the clock nets whose
 pins changed, keeping the other clock wires, and repairs antennas on the
-detailed routes. The trunk pass then runs on its output
+detailed routes. Where its detailed router stops on a pin without access
+point (DRT-1231), the round lists that pin's net in its stage folder and
+stops, and make starts the round again, up to four starts in all, each
+clearing the listed nets' wires with the changed nets'. A kept trunk net
+whose metal touches another net's is routed again too. The trunk pass then runs on its output
 (`flow/lib/trunk_route.tcl`), with antenna rounds while nets other than the
 trunk nets it restores are over the ratio; where its router stops on a pin
 without access point (DRT-1231) the stage's input goes on without the pass,
