@@ -888,17 +888,11 @@ again around the stack. The signal nets in the way (about 800 per pass) are
 routed again, then antennas are checked and repaired with diodes, and the
 router runs again until it reports no violation. A trunk net whose wire the
 antenna repair takes away, because it gets a diode or a jumper, has no route
-guide in that session and would stay open, so it gets a wire back without
-the new diode, and a trunk net still without wire stops the stage. In a pass
-that an ECO round follows it gets the wire from before the antenna round, and
-its antenna is left to that round. In the last pass of each level (after the
-partition's ECO and after the top's second round) no ECO follows, so it gets
-its wire from before the pass, which met the rule after the ECO's antenna
-rounds, with its jogs, where that wire touches no other net's metal but
-signal wires, which are cleared and routed again; otherwise the wire from
-before the antenna round, whose antenna then stands as a miss. Up to three
-antenna rounds run while nets other than those restored trunk nets are over
-the ratio. Where the
+guide in that session and would stay open, so it gets its wire back without
+the new diode and its antenna is left to the ECO, and a trunk net still
+without wire stops the stage. Up to three antenna rounds run while nets other
+than those restored trunk nets are over the ratio; after the last ECO round
+no ECO follows, and a restored trunk net's antenna stands as a miss. Where the
 router stops on a pin that it finds no access point for (DRT-1231), its state
 is lost, and the stage's input, routed and repaired, goes on without the
 pass, with a line in the stage's log. During each of those

@@ -157,8 +157,7 @@ stops, and make starts the round again, up to four starts in all, each
 clearing the listed nets' wires with the changed nets'. A kept trunk net
 whose metal touches another net's is routed again too. The trunk pass then runs on its output
 (`flow/lib/trunk_route.tcl`), with antenna rounds while nets other than the
-trunk nets it restores are over the ratio (in a level's last pass a restored
-trunk net gets its wire from before the pass back where it fits); where its router stops on a pin
+trunk nets it restores are over the ratio; where its router stops on a pin
 without access point (DRT-1231) the stage's input goes on without the pass,
 and the log says so. The GDS, the extraction and the
 partition's views are written from the stage's database. At the top the stage runs twice,
