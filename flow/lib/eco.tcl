@@ -874,6 +874,24 @@ proc eco_listed_nets {} {
 # router, with that trunk wire fixed and the pins' nets unable to move, still
 # had 6 shorts after 8 iterations. Such a trunk net loses its wire and is
 # routed again with the edited nets.
+proc eco_touches {self layer box} {
+  lassign $box x0 y0 x1 y1
+  for {set i [expr {$x0 / $::access_bucket}]} {$i <= $x1 / $::access_bucket} {incr i} {
+    for {set j [expr {$y0 / $::access_bucket}]} {$j <= $y1 / $::access_bucket} {incr j} {
+      if {![dict exists $::access_index "$layer,$i,$j"]} continue
+      foreach entry [dict get $::access_index "$layer,$i,$j"] {
+        lassign $entry owner other
+        if {$owner eq $self} continue
+        lassign $other c0 d0 c1 d1
+        if {$c0 <= $x1 && $c1 >= $x0 && $d0 <= $y1 && $d1 >= $y0} {
+          return $owner
+        }
+      }
+    }
+  }
+  return ""
+}
+
 proc eco_trunk_shorts {} {
   access_index [flow_block]
   set shorted {}
@@ -882,7 +900,7 @@ proc eco_trunk_shorts {} {
     set other ""
     foreach item [access_items [$net getWire]] {
       foreach shape [access_shapes $item] {
-        set other [access_touches $name {*}$shape]
+        set other [eco_touches $name {*}$shape]
         if {$other ne ""} {
           puts "eco: trunk net $name touches $other on [lindex $shape 0] at [lindex $shape 1]"
           break

@@ -539,47 +539,6 @@ proc access_clear {self layer box space {strict 1}} {
   return 1
 }
 
-# Every other owner whose indexed metal on the layer touches or overlaps
-# the box, as a dict of owner and kind (wire or fixed)
-proc access_touching {self layer box} {
-  lassign $box x0 y0 x1 y1
-  set found [dict create]
-  for {set i [expr {$x0 / $::access_bucket}]} {$i <= $x1 / $::access_bucket} {incr i} {
-    for {set j [expr {$y0 / $::access_bucket}]} {$j <= $y1 / $::access_bucket} {incr j} {
-      if {![dict exists $::access_index "$layer,$i,$j"]} continue
-      foreach entry [dict get $::access_index "$layer,$i,$j"] {
-        lassign $entry owner other kind
-        if {$owner eq $self} continue
-        lassign $other c0 d0 c1 d1
-        if {$c0 <= $x1 && $c1 >= $x0 && $d0 <= $y1 && $d1 >= $y0} {
-          dict set found $owner $kind
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# The first other owner whose indexed metal on the layer touches or overlaps
-# the box, or "" when there is none
-proc access_touches {self layer box} {
-  lassign $box x0 y0 x1 y1
-  for {set i [expr {$x0 / $::access_bucket}]} {$i <= $x1 / $::access_bucket} {incr i} {
-    for {set j [expr {$y0 / $::access_bucket}]} {$j <= $y1 / $::access_bucket} {incr j} {
-      if {![dict exists $::access_index "$layer,$i,$j"]} continue
-      foreach entry [dict get $::access_index "$layer,$i,$j"] {
-        lassign $entry owner other
-        if {$owner eq $self} continue
-        lassign $other c0 d0 c1 d1
-        if {$c0 <= $x1 && $c1 >= $x0 && $d0 <= $y1 && $d1 >= $y0} {
-          return $owner
-        }
-      }
-    }
-  }
-  return ""
-}
-
 # ----------------------------------------------------------------------------
 # Straight access for one pin
 # ----------------------------------------------------------------------------

@@ -63,9 +63,9 @@ proc trunk_route_open {round} {
 
 # The antenna repair takes away the wire of a trunk net that it gives a
 # diode, and the router, with no global route in this session, leaves that
-# net open (two top trunk nets in run 19's first start). Such a net gets a
-# wire back without the new diode, and an ECO that follows, which routes
-# after a global route of its own, repairs its antenna.
+# net open (two top trunk nets in run 19's first start). Such a net gets its
+# wire back without the new diode, and the ECO, which routes after a global
+# route of its own, repairs its antenna.
 proc trunk_route_keep {} {
   set kept [dict create]
   foreach net [access_trunk_nets [ord::get_db_block]] {
@@ -74,18 +74,9 @@ proc trunk_route_keep {} {
   return $kept
 }
 
-# After the last ECO round (TRUNK_LAST=1) no ECO follows, and in a trial of
-# run 28's second top round the pass left clknet_spine_partitions over the
-# ratio so. The wire that such a net had before the pass met the antenna
-# rule after the ECO's own antenna rounds, so in the last pass the net gets
-# that wire back, with its jogs, when it touches no other net's metal now
-# but signal wires, which are cleared and routed again as the pass clears
-# those in its way; else, and in the other passes, the wire from before the
-# round.
 proc trunk_route_restore {kept} {
   set block [ord::get_db_block]
   set restored {}
-  set indexed 0
   dict for {name entry} $kept {
     lassign $entry items insts
     set net [$block findNet $name]
@@ -105,56 +96,14 @@ proc trunk_route_restore {kept} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    set which "the round"
-    if {$::trunk_route_last && [dict exists $::trunk_route_before $name]} {
-      lassign [dict get $::trunk_route_before $name] before_items before_insts
-      if {[lsort $before_insts] eq [lsort $insts]} {
-        if {!$indexed} {
-          access_index $block
-          set indexed 1
-        }
-        set touched [dict create]
-        foreach item $before_items {
-          foreach shape [access_shapes $item] {
-            set touched [dict merge $touched [access_touching $name {*}$shape]]
-          }
-        }
-        set fixed {}
-        set signals {}
-        dict for {owner kind} $touched {
-          set other [$block findNet $owner]
-          if {$kind eq "wire" && $other ne "NULL" && [$other getWire] ne "NULL"} {
-            lappend signals $other
-          } else {
-            lappend fixed $owner
-          }
-        }
-        if {![llength $fixed]} {
-          foreach other $signals {
-            odb::dbWire_destroy [$other getWire]
-          }
-          set items $before_items
-          set which "the pass, [llength $signals] signal nets cleared"
-        } else {
-          puts "trunk access: $name keeps its wire from before the round, since its wire from before the pass touches [join $fixed {, }]"
-        }
-      }
-    }
     odb::dbWire_create $net
     access_write $net $items FIXED
     lappend restored $name
-    puts "trunk access: $name restored to its wire from before $which without [llength $added] antenna diodes[expr {$::trunk_route_last ? {} : {, left to the ECO}}]"
-    # The index no longer holds this net's wire
-    if {$indexed} {
-      unset ::access_index
-      set indexed 0
-    }
+    puts "trunk access: $name restored without [llength $added] antenna diodes, left to the ECO"
   }
   return $restored
 }
 
-set trunk_route_last [expr {[info exists ::env(TRUNK_LAST)] && $::env(TRUNK_LAST) eq "1"}]
-set trunk_route_before [trunk_route_keep]
 if {[trunk_access_repair]} {
   trunk_route_around [access_trunk_nets [ord::get_db_block]]
 }
