@@ -18,9 +18,10 @@ signed off, because the project's own trunk check still misses (section
 11). Figures in these notes are those of run 11 unless a run is named.
 
 These notes describe release 1.2, whose resamplers have two taps. The
-RTL since then (four taps and three mends, README) has no release: its
-partition signed off in run 28, but its top was not built in that run, so
-no view of it is handed over and no figure of its top is given here.
+RTL since then (four taps and three mends, README) has no release: in run
+29b its partition signed off and its top failed sign-off on one trunk net's
+antenna ratio, so no view of it is handed over and no figure of its top is
+given here.
 
 1.1 Views
 ---------

@@ -115,6 +115,9 @@ run level                      stage reached  WNS ns  TNS ns  hold ns overflow  
 25  scp_channel, no gate delay sign-off       +0.080  --      +0.048  --         0     511,084
 28  scp_channel, closure mends sign-off       +0.100  --      +0.045  --         0     511,098
 28  enping_scp                 first ECO      +0.125  0.00    -0.011  --         --    568,285
+29  enping_scp, pin restart    ECO, round 2   +0.130  0.00    +0.011  --         0     569,194
+29b scp_channel, same build    sign-off       +0.100  --      +0.045  --         0     511,098
+29b enping_scp                 sign-off       +0.173  --      +0.044  --         0     569,910
 === ========================== ============== ======= ======= ======= ========== ===== =============
 
 Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
@@ -127,9 +130,15 @@ Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
 ``15_clean_signoff.rst``, ``16_clean_signoff.rst``, ``16_worst_paths.rst``,
 ``17_clean_signoff.rst``, ``17_worst_paths.rst``, ``18_clean_signoff.rst``,
 ``18_worst_paths.rst``, ``19_clean_signoff.rst``, ``19_worst_paths.rst``
-``20_clock_plan.rst``, ``21_planned_trees.rst``, ``22_four_taps.rst`` and
-``25_closure.rst``. Run 28 is the clean run of the closure mends; its top
-stopped in the second ECO round on a pin without access point, so the top
+``20_clock_plan.rst``, ``21_planned_trees.rst``, ``22_four_taps.rst``,
+``25_closure.rst`` and ``29_eco_restart.rst``. Run 29 is the clean run of
+the ECO's restart on a pin without access point; its top was built, its
+own sign-off was spoiled by a stray sign-off run of a stopped first start,
+and run 29b is ``make signoff`` again on its build, where the top failed
+only the antenna check (run 29 record). Run 30 tried a restore of a trunk
+net's wire from before the last trunk pass, which shorted at the top and was
+taken back. Run 28 is the clean run of the closure mends; its top
+stopped in the second ECO round on a pin without access point, so its top
 row is its first ECO round's own timing (run 25 record). Run 21 is the first
 clean run of the planned trees; its top stopped in the first ECO round
 (run 21 record), so it is no release. Run 20 holds the trials of the planned clock
@@ -160,7 +169,7 @@ cells and nets of run 21's clock stages (trunk nets red, leaf nets grey,
 gates blue, delay cells orange), drawn by
 ``scripts/analysis/clock_picture.tcl`` and converted with ``convert
 -density 72 -resize 1200x -colors 64``. ``scp_channel_routed.png``
-and ``enping_scp_routed.png`` are from run 19, made by
+and ``enping_scp_routed.png`` are from run 29, made by
 ``flow/lib/image.tcl`` on each level's final database (as ``make
 routed-image-scp_channel routed-image-enping_scp`` runs it) and reduced to
 1,200 pixels and 64 colours with ``convert -resize 1200x -colors 64``. The placement at 2,380 x 560 um in run 07 uses

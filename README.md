@@ -39,20 +39,28 @@ whose held event the laser reset never clears, and a correction assertion
 that allows a skipped sweep's late correction; the reference model holds its
 own tap count. Run 24, one `make signoff` of that RTL (commit `5eb75ae`),
 did not sign off at either level (runs 22 to 24 record). The ECO and trunk
-pass were mended for its causes, and run 28, one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit `cba7bea` with an
-empty build folder, signed off the partition (`SIGNOFF PASS scp_channel`,
-setup +0.100 ns, hold +0.045 ns, 30 checks passed; its random-start reset runs
-passed). The top was **not built**: its second ECO round stopped in the
-detailed router on a pin without access point (DRT-1231 at
-`clkbuf_tap_registers_gates_0_0_1/X`, whose trunk net the first round had
-laid again at minimum width), so the top's sign-off and the project's own
-checks did not run in run 28 (runs 25 to 28 record, `runs/25_closure.rst`). The
-design is **not signed off**, and there is no release of the four-tap RTL.
-Partition utilization is 53.79% against 53%, and the trunk rule still fails
-(run 24's figures). Each item is in `signoff/pending`. The targets table
-below gives run 28's figures for the partition and run 24's or release
-1.2's elsewhere, each with its run. No ECO script or metal patch of an
+pass were mended for its causes, and run 28 (commit `cba7bea`) signed off
+the partition, but its top stopped in the second ECO round on a pin without
+access point (DRT-1231; runs 25 to 28 record). The ECO now starts a round
+again with that pin's net cleared, and routes again any kept trunk net whose
+metal touches another net's. Run 29, one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit `b43a07a` with an
+empty build folder, built both levels; its own sign-off was spoiled by a
+stray sign-off run of a stopped first start, so `make signoff` ran again on
+its build (run 29b, nothing rebuilt): `SIGNOFF PASS scp_channel` (setup
++0.100 ns, hold +0.045 ns) and `SIGNOFF FAIL enping_scp` with 30 checks
+passed and one failed, the antenna rule on the trunk net
+`clknet_spine_partitions` (ratio 239.80 against 200), which the last trunk
+pass restored without its new diodes (setup +0.173 ns, hold +0.044 ns; DRC
+and LVS clean). Flat timing, the flat clock tree and the other own checks
+passed; partition utilization (53.79% against 53%) and the trunk rule fail.
+The design is **not signed off**, and there is no release of the four-tap
+RTL. A restore of that net's wire from before the pass (run 30) shorted a
+signal net and was taken back. Each open item is in `signoff/pending`, and
+the runs 29 and 30 record (`runs/29_eco_restart.rst`) gives the figures.
+The flow of the current commit is that of `b43a07a`. The targets table
+below gives run 29b's figures where it measured them, and release 1.2's
+elsewhere, each with its run. No ECO script or metal patch of an
 earlier layout is kept outside the flow: every ECO step runs as a stage of
 `make`. The RTL was frozen at commit `da7c484` before these mends. Later RTL
 changes need a reason from a report, a review or a failing test. The outlines
@@ -65,30 +73,30 @@ measured figure and the run that gave it. Run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, partition | 7.14 ns | sign-off setup +0.100 ns, hold +0.045 ns (`SIGNOFF PASS scp_channel`, four-tap RTL); run 24: -0.006 and -0.013 ns; release 1.2: +0.113 and +0.028 ns (run 19) | run 28 |
-| clk_core period, top | 7.14 ns | four-tap RTL: not built in run 28 (second ECO round stopped, DRT-1231); run 24: setup -0.023 ns, hold +0.023 ns. Release 1.2: setup +0.132 ns, hold +0.049 ns (`SIGNOFF PASS enping_scp`, run 19) | runs 28, 24, 19 |
+| clk_core period, partition | 7.14 ns | sign-off setup +0.100 ns, hold +0.045 ns (`SIGNOFF PASS scp_channel`, four-tap RTL; the same in runs 28 and 30); release 1.2: +0.113 and +0.028 ns (run 19) | run 29b |
+| clk_core period, top | 7.14 ns | sign-off setup +0.173 ns, hold +0.044 ns, four-tap RTL (`SIGNOFF FAIL enping_scp`, only on the antenna rule). Release 1.2: setup +0.132 ns, hold +0.049 ns (`SIGNOFF PASS enping_scp`, run 19) | runs 29b, 19 |
 | Sustained throughput per channel | 140 MS/s | 140.06 MS/s | bench `+test=workload`, run 19 |
-| Partition utilization | 53% | 53.79% routed (not met, four-tap resamplers in the fixed outline); release 1.2: 52.77% (run 19) | run 28 |
+| Partition utilization | 53% | 53.79% routed (not met, four-tap resamplers in the fixed outline); release 1.2: 52.77% (run 19) | run 29b |
 | Channels between partitions | at most 30 um | 20 um | run 19 |
 | Band between the partition SRAMs | no overflow | 62.7% of the free sites in the final database, fill excluded, and 58.0% of the band's area (44.8% placed in run 06). No global-route overflow at either level, from a rerun of the global router on the route stage's databases | run 19 |
 | Resampler | 4 taps | 4 taps (`INTERP_TAPS`), 6,069 cells a resampler; the model's own tap count fails the bench on any other | run 24 |
 | Correction latency | 48 cycles | at most 46, checked by an RTL assertion in every bench run | bench, run 19 |
-| Clock skew over all clk_core registers, flat | 0.6 ns | 0.581 ns at the slow corner, 0.352 typical, 0.287 fast | run 19 |
-| Insertion at the top | 5.1 ns | 4.325 ns flat at the slow corner | run 19 |
-| Flat timing over both levels | no negative slack | setup +0.153 ns, hold +0.028 ns, every mode and corner | run 19 |
+| Clock skew over all clk_core registers, flat | 0.6 ns | 0.483 ns at the slow corner, 0.357 typical, 0.288 fast | run 29b |
+| Insertion at the top | 5.1 ns | 2.711 ns flat at the slow corner | run 29b |
+| Flat timing over both levels | no negative slack | setup +0.067 ns, hold +0.003 ns, every mode and corner | run 29b |
 | Top's timing model against flat timing | 0.05 ns | within 0.024 ns at the slow corner and 0.018 ns at the fast one, the model written on the flat design of both levels | run 19 |
 | Four-state reset simulation | no unknown control output | passes on the final netlists | run 19 |
 | Clock pin slew at the typical corner | 150 ps | 134.1 ps (partition), 71.9 ps (top) at sign-off | run 19 |
-| Clock-tree pin slew | 0.4 ns | 0.36 ns flat at the slow corner | run 19 |
-| Clock trunk rule | all trunk length | 26.3 um of 39.5 mm in the partition's final database (run 21, 3 groups) and 73.6 um of 69.0 mm in the top's (run 19), off Metal4 and Metal5, none below the trunk width (not met) | runs 21 and 19 |
+| Clock-tree pin slew | 0.4 ns | 0.275 ns flat at the slow corner | run 29b |
+| Clock trunk rule | all trunk length | 64.8 um of 41.4 mm in the partition's final database and 97.9 um of 43.4 mm in the top's, off Metal4 and Metal5, none below the trunk width (not met) | run 29b |
 | Static IR drop, partition | 2% of 1.08 V | 0.063% (0.76 mV) VDD, 0.052% VSS, ideal supplies on its 144 VSS and 141 VDD TopMetal1 pin shapes | run 19 |
 | Static IR drop, top | 1% of 1.08 V | 0.110% (1.31 mV) VDD, 0.084% VSS, ideal supplies on its 96 VSS and 93 VDD TopMetal2 pin shapes | run 19 |
-| DRC and LVS | clean | both levels clean, the top with the partition as a black box that passed its own | run 19 |
+| DRC and LVS | clean | both levels clean, the top with the partition as a black box that passed its own | run 29b |
 | Scan | full scan, chains by clock | 810, 811, 810, 811 in each partition, top 848, 849, 848, 849 (clk_core) and 32 (clk_laser); shift simulation passes on every chain | run 18 |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels, with seven reasoned exclusions at each | run 18 |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20, partition 29 of 30 and 19 of 20; every survivor has a reason in doc/verification.rst | run 19 |
-| Partition size | about 17,000 cells | 27,567 synthesized, 34,231 placed after the ECO (four taps) | run 28 |
-| Top size | about 14,000 cells | 31,766 synthesized, 39,614 placed after the ECO (four taps) | run 24 |
+| Partition size | about 17,000 cells | 27,567 synthesized, 34,231 placed after the ECO (four taps) | runs 28, 29 |
+| Top size | about 14,000 cells | 31,766 synthesized, 40,099 placed after the ECO (four taps) | run 29 |
 
 The IR drop figures take the block's own supply pins as ideal sources. The
 drop along the SoC's straps to those pins is the SoC's share (the
