@@ -258,7 +258,7 @@ $(CHANNEL)/final.odb: $(STAMPS)/eco-scp_channel.sha
 	  DESIGN=scp_channel STAGE_DIR=$(CHANNEL)/eco ROUTED_DB=$(CHANNEL)/routed.odb ROUTED_SPEF=$(CHANNEL)/routed.spef \
 	  $(OPENROAD) -no_init -exit flow/lib/eco.tcl,$(CHANNEL)/eco)
 	@cat $(CHANNEL)/eco/eco.rpt
-	$(call trunk_pass,$(CHANNEL)/logs/eco_trunk.log,DESIGN=scp_channel,$(CHANNEL)/eco_trunk,$(CHANNEL)/eco/final.odb)
+	$(call trunk_pass,$(CHANNEL)/logs/eco_trunk.log,DESIGN=scp_channel TRUNK_LAST=1,$(CHANNEL)/eco_trunk,$(CHANNEL)/eco/final.odb)
 	@grep -E 'trunk access|Number of violations' $(CHANNEL)/logs/eco_trunk.log | tail -8
 	@cp $(CHANNEL)/eco_trunk/final.def $(CHANNEL)/final.def
 	@cp $(CHANNEL)/eco_trunk/final.v $(CHANNEL)/final.v

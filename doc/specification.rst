@@ -891,8 +891,15 @@ antenna repair takes away, because it gets a diode or a jumper, has no route
 guide in that session and would stay open, so it gets its wire back without
 the new diode and its antenna is left to the ECO, and a trunk net still
 without wire stops the stage. Up to three antenna rounds run while nets other
-than those restored trunk nets are over the ratio; after the last ECO round
-no ECO follows, and a restored trunk net's antenna stands as a miss. Where the
+than those restored trunk nets are over the ratio. After the last ECO round
+of each level no ECO follows, so in that pass a trunk net that the
+straightening puts over the antenna ratio, and that was under it before the
+pass, gets its wire from before the pass back before the router's first
+call, with the other nets' wires within spacing of it cleared and routed
+again; it is not restored later in the session, because the router keeps its
+own copy of the design from its first call and would route over a wire given
+back after it. Where the old wire would come within spacing of fixed metal
+of another net, the net keeps its straightened wire and the log says so. Where the
 router stops on a pin that it finds no access point for (DRT-1231), its state
 is lost, and the stage's input, routed and repaired, goes on without the
 pass, with a line in the stage's log. During each of those

@@ -172,7 +172,7 @@ $(TOP)/final.odb: $(STAMPS)/eco2-enping_scp.sha
 	  $(TOP_ENV) STAGE_DIR=$(TOP)/eco2 ROUTED_DB=$(TOP)/eco_first.odb ROUTED_SPEF=$(TOP)/eco_first.spef \
 	  CLOCK_TABLE=$(CLOCK_FLAT)/arrivals.txt $(OPENROAD) -no_init -exit flow/lib/eco.tcl,$(TOP)/eco2)
 	@cat $(TOP)/eco2/eco.rpt
-	$(call trunk_pass,$(TOP)/logs/eco2_trunk.log,$(TOP_ENV),$(TOP)/eco2_trunk,$(TOP)/eco2/final.odb)
+	$(call trunk_pass,$(TOP)/logs/eco2_trunk.log,$(TOP_ENV) TRUNK_LAST=1,$(TOP)/eco2_trunk,$(TOP)/eco2/final.odb)
 	@grep -E 'trunk access|Number of violations' $(TOP)/logs/eco2_trunk.log | tail -8
 	@cp $(TOP)/eco2_trunk/final.def $(TOP)/final.def
 	@cp $(TOP)/eco2_trunk/final.v $(TOP)/final.v
