@@ -472,7 +472,7 @@ CHANNEL_BUILD := $(CHANNEL)/final.gds $(CHANNEL)/final.spef views-scp_channel
 TOP_BUILD     := $(TOP)/final.gds $(TOP)/final.spef
 OWN_CHECKS    := signoff-flat-timing signoff-clock-tree signoff-utilization signoff-trunk \
                  signoff-gate-offset signoff-gate-offset-bad \
-                 signoff-tm2 signoff-derates signoff-scan-shift signoff-xcheck \
+                 signoff-tm2 signoff-partition-antenna signoff-derates signoff-scan-shift signoff-xcheck \
                  signoff-timing-bad signoff-layout-bad signoff-sim-bad \
                  signoff-top-liberty signoff-top-liberty-bad
 OWN_CHECKS_LAST := signoff-flat-timing signoff-clock-tree signoff-derates \

@@ -70,7 +70,8 @@ define layout_bad
 	echo "signoff-layout-bad: $(1) on $(2) failed as expected"
 endef
 
-.PHONY: signoff-layout signoff-utilization signoff-trunk signoff-tm2 signoff-derates signoff-layout-bad
+.PHONY: signoff-layout signoff-utilization signoff-trunk signoff-tm2 signoff-derates signoff-partition-antenna \
+        signoff-layout-bad
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -96,8 +97,19 @@ signoff-derates:
 	  $(TCLSH) scripts/signoff/derates.tcl $(LAYOUT_OWN)/derates.rpt \
 	  signoff/scp_channel.toml $(DERATE_CHANNEL_RUN) signoff/enping_scp.toml $(DERATE_TOP_RUN))
 
+# Gates inside the partitions over the antenna ratio in the top's GDS, by
+# the kit's antenna deck made stricter (scripts/signoff/partition_antenna.py):
+# the partition's abstract has no ANTENNAGATEAREA, so the sign-off command's
+# antenna check does not count them. The deck takes 20 to 30 minutes on the
+# top at four threads.
+signoff-partition-antenna:
+	$(call layout_check,partition_antenna,5400,\
+	  $(PYTHON_EXE) scripts/signoff/partition_antenna.py --gds $(LAYOUT_TOP_GDS) --top enping_scp \
+	  --partition scp_channel --work $(LAYOUT_OWN)/partition_antenna --threads 4 \
+	  --report $(LAYOUT_OWN)/partition_antenna.rpt)
+
 # Every check runs, so that one pass shows all that failed
-LAYOUT_CHECKS := signoff-utilization signoff-trunk signoff-tm2 signoff-derates
+LAYOUT_CHECKS := signoff-utilization signoff-trunk signoff-tm2 signoff-derates signoff-partition-antenna
 
 # ----------------------------------------------------------------------------
 # Clock gate offset
@@ -167,6 +179,8 @@ signoff-layout-bad:
 	  || { tail -20 $(LAYOUT_BAD)/bad_inputs.log; echo "signoff-layout-bad: no bad inputs"; exit 1; }
 	@$(PYTHON_EXE) scripts/signoff/bad_tm2.py $(LAYOUT_BAD)/tm2_case.gds > $(LAYOUT_BAD)/bad_tm2.log 2>&1 \
 	  || { cat $(LAYOUT_BAD)/bad_tm2.log; echo "signoff-layout-bad: no bad GDS"; exit 1; }
+	@$(PYTHON_EXE) scripts/signoff/bad_antenna.py $(LAYOUT_BAD)/antenna_case.gds > $(LAYOUT_BAD)/bad_antenna.log 2>&1 \
+	  || { cat $(LAYOUT_BAD)/bad_antenna.log; echo "signoff-layout-bad: no bad antenna GDS"; exit 1; }
 
 	$(call layout_bad,utilization,bad,\
 	  CHANNEL_DB=$(LAYOUT_BAD)/bad_channel.odb TOP_DB=$(LAYOUT_BAD)/bad_top.odb \
@@ -194,6 +208,16 @@ signoff-layout-bad:
 	  'tm2_case: 1 TopMetal2 pairs closer than 5 um' '4.00 um apart over +100.00 um')
 	$(call layout_bad,tm2_spacing,missing,\
 	  $(PYTHON_EXE) scripts/signoff/tm2_spacing.py --layout $(LAYOUT_BAD)/none.gds enping_scp,\
+	  'none.gds is missing')
+
+	$(call layout_bad,partition_antenna,bad,\
+	  $(PYTHON_EXE) scripts/signoff/partition_antenna.py --gds $(LAYOUT_BAD)/antenna_case.gds --top antenna_case \
+	  --partition antenna_part --work $(LAYOUT_BAD)/partition_antenna --threads 4,\
+	  'inside partition outline 0: gate shape at .0.65' 'outside the partitions.* at .100.65' \
+	  '4 gate shapes over the ratio by the stricter deck. 2 of them inside a partition')
+	$(call layout_bad,partition_antenna,missing,\
+	  $(PYTHON_EXE) scripts/signoff/partition_antenna.py --gds $(LAYOUT_BAD)/none.gds --top enping_scp \
+	  --partition scp_channel --work $(LAYOUT_BAD)/partition_antenna_none,\
 	  'none.gds is missing')
 
 	$(call layout_bad,derates,bad,\

@@ -180,8 +180,13 @@ must see it fail, cover what the sign-off command does not measure: flat
 timing over both levels in every mode and corner, flat clock skew and
 insertion, clock-tree pin slew, partition utilization and channel widths, the
 clock trunk rule in every routed database, the gap between each clock gate
-and its root buffer in both levels' final databases, TopMetal2 spacing, the derates as
-the timer reads them, the top's timing model against flat timing, a scan
+and its root buffer in both levels' final databases, TopMetal2 spacing, the
+antenna ratio of the gates inside the partitions in the top's GDS (which the
+command's antenna check cannot count, since the partition's abstract has no
+antenna gate area; `scripts/signoff/partition_antenna.py` runs the kit's
+antenna deck on the top's GDS, made stricter so that a net counts as
+protected at a metal step only when a diode or a driver joins it at that step
+or below), the derates as the timer reads them, the top's timing model against flat timing, a scan
 shift simulation through every chain and a four-state reset simulation in
 Icarus.
 
