@@ -118,6 +118,9 @@ run level                      stage reached  WNS ns  TNS ns  hold ns overflow  
 29  enping_scp, pin restart    ECO, round 2   +0.130  0.00    +0.011  --         0     569,194
 29b scp_channel, same build    sign-off       +0.100  --      +0.045  --         0     511,098
 29b enping_scp                 sign-off       +0.173  --      +0.044  --         0     569,910
+31  scp_channel, last pass     sign-off       +0.100  --      +0.045  --         0     511,098
+31  enping_scp, last pass      ECO, round 2   +0.130  0.00    +0.011  --         0     569,194
+31  enping_scp                 sign-off       +0.173  --      +0.044  --         0     569,896
 === ========================== ============== ======= ======= ======= ========== ===== =============
 
 Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
@@ -129,9 +132,13 @@ Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
 ``13_worst_paths.rst``, ``14_clean_signoff.rst``, ``14_worst_paths.rst``,
 ``15_clean_signoff.rst``, ``16_clean_signoff.rst``, ``16_worst_paths.rst``,
 ``17_clean_signoff.rst``, ``17_worst_paths.rst``, ``18_clean_signoff.rst``,
-``18_worst_paths.rst``, ``19_clean_signoff.rst``, ``19_worst_paths.rst``
+``18_worst_paths.rst``, ``19_clean_signoff.rst``, ``19_worst_paths.rst``,
 ``20_clock_plan.rst``, ``21_planned_trees.rst``, ``22_four_taps.rst``,
-``25_closure.rst`` and ``29_eco_restart.rst``. Run 29 is the clean run of
+``25_closure.rst``, ``29_eco_restart.rst`` and ``31_last_pass_antenna.rst``.
+Run 31 is the clean run of release 1.3: the last trunk pass gives a trunk
+net that its straightening puts over the antenna ratio its wire from before
+the pass back ahead of its router, and both levels sign off (run 31
+record). Run 29 is the clean run of
 the ECO's restart on a pin without access point; its top was built, its
 own sign-off was spoiled by a stray sign-off run of a stopped first start,
 and run 29b is ``make signoff`` again on its build, where the top failed
@@ -169,7 +176,7 @@ cells and nets of run 21's clock stages (trunk nets red, leaf nets grey,
 gates blue, delay cells orange), drawn by
 ``scripts/analysis/clock_picture.tcl`` and converted with ``convert
 -density 72 -resize 1200x -colors 64``. ``scp_channel_routed.png``
-and ``enping_scp_routed.png`` are from run 29, made by
+and ``enping_scp_routed.png`` are from run 31, made by
 ``flow/lib/image.tcl`` on each level's final database (as ``make
 routed-image-scp_channel routed-image-enping_scp`` runs it) and reduced to
 1,200 pixels and 64 colours with ``convert -resize 1200x -colors 64``. The placement at 2,380 x 560 um in run 07 uses
