@@ -7,21 +7,16 @@ Enping-SCP integration notes
 
 Enping-SCP is handed to chip integration as the routed top ``enping_scp``,
 3,331 x 2,340 um, with its four instances of the hardened partition
-``scp_channel``. This is release 1.2 (commit ``33d0af4``), built by run 19,
+``scp_channel``. This is release 1.3 (commit ``52e841f``), built by run 31,
 one ``make signoff`` from a clean checkout that gave ``SIGNOFF PASS`` at both
 levels, and ``signoff run --release`` passed at both levels on its build.
-Releases 1.1 (commit ``1858c4d``, run 18) and 1.0 (commit ``a1e8c4a``, run
-16) are the ones before. From release 1.2 the partition's abstract leaves
-its Metal5 obstruction out within 0.63 um of the ``clk_core`` pin, so that
-the top's trunk reaches the pin at the trunk width. The block is not
-signed off, because the project's own trunk check still misses (section
-11). Figures in these notes are those of run 11 unless a run is named.
-
-These notes describe release 1.2, whose resamplers have two taps. The
-RTL since then (four taps and three mends, README) has no release: in run
-29b its partition signed off and its top failed sign-off on one trunk net's
-antenna ratio, so no view of it is handed over and no figure of its top is
-given here.
+Releases 1.2 (commit ``33d0af4``, run 19), 1.1 (commit ``1858c4d``, run 18)
+and 1.0 (commit ``a1e8c4a``, run 16) are the ones before; release 1.3 is the
+first with four-tap resamplers. The partition's abstract leaves its Metal5
+obstruction out within 0.63 um of the ``clk_core`` pin, so that the top's
+trunk reaches the pin at the trunk width. The block is not signed off,
+because three of the project's own checks miss (section 11). Figures in
+these notes are those of run 11 unless a run is named.
 
 1.1 Views
 ---------
@@ -211,26 +206,27 @@ strap for more than 50 um must keep 5 um from it (the kit's TM2.bR).
 The static IR drop that sign-off measured at each level is listed in the
 following table, against the specification's share of the 3% per rail
 (section 11 of the specification). It was analysed at the typical corner's
-power with the testbench's workload activity, 42.1 mW for a partition and
-210.0 mW for the whole block (run 16).
+power with the testbench's workload activity, 35.5 mW for a partition and
+177.9 mW for the whole block (run 31).
 
 ================ ========== ========== ==========
 level            VDD        VSS        budget
 ================ ========== ========== ==========
-``scp_channel``  0.063%     0.052%     2%
-``enping_scp``   0.112%     0.082%     1%
-both levels      0.175%     0.134%     3%
+``scp_channel``  0.063%     0.044%     2%
+``enping_scp``   0.062%     0.083%     1%
+both levels      0.125%     0.127%     3%
 ================ ========== ========== ==========
 
 The analysis holds every TopMetal2 strap at the supply along its whole
 length, because the whole strap is the pin. The two levels together drop at
-most 0.175%, which leaves 2.82% of the 3% per rail to the SoC.
+most 0.127%, which leaves 2.87% of the 3% per rail to the SoC.
 
 Fed only at the two ends of each strap, where the SoC's grid joins it, the
 top drops at most 7.05 mV on ``VDD`` and 9.37 mV on ``VSS`` (0.588% and
-0.781% of 1.2 V) on the same power (run 16, ``scripts/analysis/strap_drop.tcl``).
+0.781% of 1.2 V) on run 16's power of 210.0 mW, above run 31's (run 16,
+``scripts/analysis/strap_drop.tcl``).
 This is within the top's 1%. The worst drop lies at the east side of the top
-column, around x = 860 um, at mid-height. With the partition's own drop the
+column, around x = 860 um, at mid-height. With run 16's partition drop the
 two levels then take at most 0.651% on ``VDD`` and 0.833% on ``VSS``, so the
 SoC's grid up to the strap ends keeps 2.35% and 2.17% of the 3% per rail.
 
@@ -244,14 +240,14 @@ SoC's grid up to the strap ends keeps 2.35% and 2.17% of the 3% per rail.
 north edge, over the west column. Their latest insertion from the pin and
 their skew over the registers of both levels, measured flat on the routed
 layouts, are listed in the following table with the worst slew at any pin
-of the trees (run 16).
+of the trees (run 31).
 
 ========= =================== ========= =================== ========= ==========
 corner    clk_core insertion  skew      clk_laser insertion skew      tree slew
 ========= =================== ========= =================== ========= ==========
-slow      4.317 ns            0.533 ns  0.964 ns            0.067 ns  0.396 ns
-typical   2.675 ns            0.368 ns  0.588 ns            0.044 ns  0.255 ns
-fast      1.912 ns            0.316 ns  0.396 ns            0.021 ns  0.201 ns
+slow      2.712 ns            0.484 ns  0.833 ns            0.388 ns  0.275 ns
+typical   1.695 ns            0.358 ns  0.509 ns            0.239 ns  0.226 ns
+fast      1.191 ns            0.288 ns  0.348 ns            0.160 ns  0.191 ns
 ========= =================== ========= =================== ========= ==========
 
 The two clocks are asynchronous. The block's SDC bounds each crossing
@@ -426,12 +422,15 @@ levels, and are estimates to that extent:
 
 * The power and the IR drops of section 3 are at the typical corner, with
   each partition as a power model at the top (run 16).
-* The top's sign-off timing, setup +0.132 ns and hold +0.049 ns, times the
-  partitions by their timing models (run 19). Flat timing over both
-  layouts, setup +0.153 ns and hold +0.028 ns in every mode and corner, is
+* The top's sign-off timing, setup +0.173 ns and hold +0.044 ns, times the
+  partitions by their timing models (run 31). Flat timing over both
+  layouts, setup +0.068 ns and hold +0.007 ns in every mode and corner, is
   the figure that holds (section 11).
-* The top's DRC and LVS treat the partition as a black box, whose own DRC
-  and LVS passed (run 19).
+* The top's DRC, LVS and antenna check treat the partition as a black box,
+  whose own DRC, LVS and antenna check passed (run 31). The partition's
+  abstract has no antenna gate area, so the gates inside the partitions
+  that the top's wires reach are counted only by the project's partition
+  antenna check (section 11).
 
 At the fast corner the SRAM timing comes from the kit's -55 C view and the
 cells' from the -40 C one. No figure rests on a typical-only SRAM model,
@@ -446,11 +445,20 @@ given in the following table.
 =================== ==========================================================================
 item                figure and cause
 =================== ==========================================================================
-clock trunk rule    66.1 um of 45.0 mm of trunk wire in the partition and 73.6 um of 69.0 mm
-                    at the top in release 1.2 (run 19; release 1.1: 66.1 um and 110.8 um,
-                    release 1.0: 1.30 mm and 4.77 mm), where no via stack and path fit at
-                    a pin (9 groups in the partition, 7 at the top) and on three
-                    delay-chain nets at the top (run 19 record, by net and cause).
+clock trunk rule    64.8 um of 41.4 mm of trunk wire in the partition and 118.3 um of
+                    43.4 mm at the top in release 1.3 (run 31; release 1.2: 66.1 um and
+                    73.6 um), off Metal4 and Metal5 and none below the trunk width: wire
+                    below Metal4 joined to a pin's via stack where no stack and path fit,
+                    and wire laid by an ECO round (run 31 record).
+utilization         Partition utilization 53.79% against the specification's 53%, with
+                    four-tap resamplers in the fixed outline (run 31).
+partition antenna   In the top's GDS three hold buffers at partition inputs are over the
+                    antenna ratio of 200 by the kit's deck made stricter: ``u_channel3``
+                    ``adc_data[0]`` 284.3, ``u_channel3`` ``cor_phase[12]`` 210.8 and
+                    ``u_channel0`` ``cor_freq[4]`` 207.4, each reached by a long top-level
+                    Metal3 wire whose driver joins it only on Metal4 (``make
+                    signoff-partition-antenna`` on run 31's build). No mend is in the
+                    flow yet.
 status budget       Both levels' SDC give the status outputs 3.57 ns from commit
                     ``ac42e3c`` on, half the period as the specification derives it, in
                     place of 3.5 ns. At 3.57 ns run 16's final databases keep 1.465 ns
@@ -463,12 +471,12 @@ strap drop          Fed only at the strap ends, the top drops 0.588% on ``VDD`` 
 =================== ==========================================================================
 
 Flat timing, which missed in run 11, passes in every mode and corner on the
-layouts of run 19 (setup +0.153 ns, hold +0.028 ns), and the flat
-``clk_core`` skew is 0.581 ns at the slow corner (insertion 4.325 ns). The
+layouts of run 31 (setup +0.068 ns, hold +0.007 ns), and the flat
+``clk_core`` skew is 0.484 ns at the slow corner (insertion 2.712 ns). The
 top's timing model, written on the flat design of both levels (section
 1.4), agrees with flat timing within the specification's 0.05 ns at both
-corners: within 0.024 ns at the slow corner and 0.018 ns at the fast one on
-run 19's layouts. The figures that follow were measured on run 13's
+corners: within 0.012 ns at the slow corner and 0.007 ns at the fast one on
+run 31's layouts. The figures that follow were measured on run 13's
 layouts. At the check's seven ports and 16 more of the same classes, the
 inputs' setup and hold constraints are within 0.022 ns of flat. Every
 output compared, the top's own ``status_crc_error`` among them, arrives

@@ -12,59 +12,36 @@ the hardened partition `scp_channel`. There are ten 256x32 two-port SRAMs.
 
 ![Routed top](runs/enping_scp_routed.png)
 
-Release 1.2 is commit `33d0af4`, built by run 19: one `make signoff`
-from a clean checkout with an empty build folder gave `SIGNOFF PASS` at both
-levels, with the random-start reset runs inside it, `signoff run --release`
+Release 1.3 is commit `52e841f`, built by run 31: one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout with an empty build folder
+gave `SIGNOFF PASS scp_channel` (setup +0.100 ns, hold +0.045 ns) and
+`SIGNOFF PASS enping_scp` (setup +0.173 ns, hold +0.044 ns), with the
+random-start reset runs of both levels inside it; `signoff run --release`
 passed at both levels on its build, and `make handoff` wrote the views. The
-design is **not signed off**: the project's own clock trunk check still
-fails, and that miss stands in `signoff/pending` after five attempts.
-Release 1.2 leaves 66.1 um of the partition's 45.0 mm of trunk and 73.6 um
-of the top's 69.0 mm off Metal4 and Metal5 (release 1.1: 66.1 um and 110.8
-um, release 1.0: 1.30 mm and 4.77 mm). See the sections on the three
-releases below and the run 19 record.
+design is **not signed off**: three of the project's own checks fail, and
+each stands in `signoff/pending` with its figure:
 
-Since release 1.2 both levels build their clock trees by plan (the
-specification's section 10, reviewed before the flow followed it). Run 21,
-the first clean run of that flow, signed off the partition (`SIGNOFF PASS
-scp_channel`, setup +0.220 ns, hold +0.041 ns, against +0.113 and +0.028 ns
-in release 1.2) with its latest register 2.09 ns from its pin against 3.47
-ns, 390 hold cells against 606, and 27% of its power in the clock tree
-against 44%. The top's first ECO round of that run stopped
-in the global router's antenna repair (signal 11), so the top was not
-finished and release 1.3 is not recorded (run 21 record).
+* the clock trunk rule: 64.8 um of the partition's 41.4 mm of trunk and
+  118.3 um of the top's 43.4 mm are off Metal4 and Metal5 in the final
+  databases, none of it below the trunk width;
+* partition utilization: 53.79% against 53%, with the four-tap resamplers
+  in the fixed outline;
+* the antenna ratio of the gates inside the partitions in the top's GDS
+  (`make signoff-partition-antenna`, added after release 1.3 and run on run
+  31's build): three hold buffers at partition inputs, reached by long
+  top-level Metal3 wires, are over the ratio of 200 (284.3, 210.8 and
+  207.4). The flow has no mend for them yet.
 
-Since then the RTL has four-tap resamplers, as the requirements ask (it had
-two), a sweep-end release that serves each sweep on its own, a marker capture
-whose held event the laser reset never clears, and a correction assertion
-that allows a skipped sweep's late correction; the reference model holds its
-own tap count. Run 24, one `make signoff` of that RTL (commit `5eb75ae`),
-did not sign off at either level (runs 22 to 24 record). The ECO and trunk
-pass were mended for its causes, and run 28 (commit `cba7bea`) signed off
-the partition, but its top stopped in the second ECO round on a pin without
-access point (DRT-1231; runs 25 to 28 record). The ECO now starts a round
-again with that pin's net cleared, and routes again any kept trunk net whose
-metal touches another net's. Run 29, one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit `b43a07a` with an
-empty build folder, built both levels; its own sign-off was spoiled by a
-stray sign-off run of a stopped first start, so `make signoff` ran again on
-its build (run 29b, nothing rebuilt): `SIGNOFF PASS scp_channel` (setup
-+0.100 ns, hold +0.045 ns) and `SIGNOFF FAIL enping_scp` with 30 checks
-passed and one failed, the antenna rule on the trunk net
-`clknet_spine_partitions` (ratio 239.80 against 200), which the last trunk
-pass restored without its new diodes (setup +0.173 ns, hold +0.044 ns; DRC
-and LVS clean). Flat timing, the flat clock tree and the other own checks
-passed; partition utilization (53.79% against 53%) and the trunk rule fail.
-The design is **not signed off**, and there is no release of the four-tap
-RTL. A restore of that net's wire from before the pass (run 30) shorted a
-signal net and was taken back. Each open item is in `signoff/pending`, and
-the runs 29 and 30 record (`runs/29_eco_restart.rst`) gives the figures.
-The flow of the current commit is that of `b43a07a`. The targets table
-below gives run 29b's figures where it measured them, and release 1.2's
-elsewhere, each with its run. No ECO script or metal patch of an
-earlier layout is kept outside the flow: every ECO step runs as a stage of
-`make`. The RTL was frozen at commit `da7c484` before these mends. Later RTL
-changes need a reason from a report, a review or a failing test. The outlines
-are fixed in the specification: partition 2,380 x 560 um, top 3,331 x 2,340 um.
+Release 1.3 is the first release of the RTL with four-tap resamplers, as
+the requirements ask, a sweep-end release that serves each sweep on its own,
+a marker capture whose held event the laser reset never clears, and a
+correction assertion that allows a skipped sweep's late correction. The RTL
+was frozen at commit `da7c484` before these mends; later RTL changes need a
+reason from a report, a review or a failing test. The runs 22 to 31 records
+in `runs/` tell how the flow was mended to build it. No ECO script or metal
+patch of an earlier layout is kept outside the flow: every ECO step runs as
+a stage of `make`. The outlines are fixed in the specification: partition
+2,380 x 560 um, top 3,331 x 2,340 um.
 
 ## Targets and results
 
@@ -73,30 +50,31 @@ measured figure and the run that gave it. Run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, partition | 7.14 ns | sign-off setup +0.100 ns, hold +0.045 ns (`SIGNOFF PASS scp_channel`, four-tap RTL; the same in runs 28 and 30); release 1.2: +0.113 and +0.028 ns (run 19) | run 29b |
-| clk_core period, top | 7.14 ns | sign-off setup +0.173 ns, hold +0.044 ns, four-tap RTL (`SIGNOFF FAIL enping_scp`, only on the antenna rule). Release 1.2: setup +0.132 ns, hold +0.049 ns (`SIGNOFF PASS enping_scp`, run 19) | runs 29b, 19 |
-| Sustained throughput per channel | 140 MS/s | 140.06 MS/s | bench `+test=workload`, run 19 |
-| Partition utilization | 53% | 53.79% routed (not met, four-tap resamplers in the fixed outline); release 1.2: 52.77% (run 19) | run 29b |
+| clk_core period, partition | 7.14 ns | sign-off setup +0.100 ns, hold +0.045 ns (`SIGNOFF PASS scp_channel`, release 1.3); release 1.2: +0.113 and +0.028 ns (run 19) | run 31 |
+| clk_core period, top | 7.14 ns | sign-off setup +0.173 ns, hold +0.044 ns (`SIGNOFF PASS enping_scp`, release 1.3); release 1.2: setup +0.132 ns, hold +0.049 ns (run 19) | run 31 |
+| Sustained throughput per channel | 140 MS/s | 140.06 MS/s | bench `+test=workload`, run 31 |
+| Partition utilization | 53% | 53.79% routed (not met, four-tap resamplers in the fixed outline); release 1.2: 52.77% (run 19) | run 31 |
 | Channels between partitions | at most 30 um | 20 um | run 19 |
 | Band between the partition SRAMs | no overflow | 62.7% of the free sites in the final database, fill excluded, and 58.0% of the band's area (44.8% placed in run 06). No global-route overflow at either level, from a rerun of the global router on the route stage's databases | run 19 |
 | Resampler | 4 taps | 4 taps (`INTERP_TAPS`), 6,069 cells a resampler; the model's own tap count fails the bench on any other | run 24 |
 | Correction latency | 48 cycles | at most 46, checked by an RTL assertion in every bench run | bench, run 19 |
-| Clock skew over all clk_core registers, flat | 0.6 ns | 0.483 ns at the slow corner, 0.357 typical, 0.288 fast | run 29b |
-| Insertion at the top | 5.1 ns | 2.711 ns flat at the slow corner | run 29b |
-| Flat timing over both levels | no negative slack | setup +0.067 ns, hold +0.003 ns, every mode and corner | run 29b |
-| Top's timing model against flat timing | 0.05 ns | within 0.024 ns at the slow corner and 0.018 ns at the fast one, the model written on the flat design of both levels | run 19 |
-| Four-state reset simulation | no unknown control output | passes on the final netlists | run 19 |
-| Clock pin slew at the typical corner | 150 ps | 134.1 ps (partition), 71.9 ps (top) at sign-off | run 19 |
-| Clock-tree pin slew | 0.4 ns | 0.275 ns flat at the slow corner | run 29b |
-| Clock trunk rule | all trunk length | 64.8 um of 41.4 mm in the partition's final database and 97.9 um of 43.4 mm in the top's, off Metal4 and Metal5, none below the trunk width (not met) | run 29b |
-| Static IR drop, partition | 2% of 1.08 V | 0.063% (0.76 mV) VDD, 0.052% VSS, ideal supplies on its 144 VSS and 141 VDD TopMetal1 pin shapes | run 19 |
-| Static IR drop, top | 1% of 1.08 V | 0.110% (1.31 mV) VDD, 0.084% VSS, ideal supplies on its 96 VSS and 93 VDD TopMetal2 pin shapes | run 19 |
-| DRC and LVS | clean | both levels clean, the top with the partition as a black box that passed its own | run 29b |
+| Clock skew over all clk_core registers, flat | 0.6 ns | 0.484 ns at the slow corner, 0.358 typical, 0.288 fast | run 31 |
+| Insertion at the top | 5.1 ns | 2.712 ns flat at the slow corner | run 31 |
+| Flat timing over both levels | no negative slack | setup +0.068 ns, hold +0.007 ns, every mode and corner | run 31 |
+| Top's timing model against flat timing | 0.05 ns | within 0.012 ns at the slow corner and 0.007 ns at the fast one, the model written on the flat design of both levels | run 31 |
+| Four-state reset simulation | no unknown control output | passes on the final netlists | run 31 |
+| Clock pin slew at the typical corner | 150 ps | 57.8 ps (partition), 146.6 ps (top) at sign-off | run 31 |
+| Clock-tree pin slew | 0.4 ns | 0.275 ns flat at the slow corner | run 31 |
+| Clock trunk rule | all trunk length | 64.8 um of 41.4 mm in the partition's final database and 118.3 um of 43.4 mm in the top's, off Metal4 and Metal5, none below the trunk width (not met) | run 31 |
+| Static IR drop, partition | 2% of 1.08 V | 0.063% (0.75 mV) VDD, 0.044% VSS, ideal supplies on its 144 VSS and 141 VDD TopMetal1 pin shapes | run 31 |
+| Static IR drop, top | 1% of 1.08 V | 0.083% (0.99 mV) VSS, 0.062% VDD, ideal supplies on its 96 VSS and 93 VDD TopMetal2 pin shapes | run 31 |
+| DRC and LVS | clean | both levels clean, the top with the partition as a black box that passed its own | run 31 |
+| Antenna ratio | kit rule, at most 200 | sign-off's antenna check passes at both levels; in the top's GDS, three gates inside the partitions are over it by the own stricter check (284.3, 210.8, 207.4; not met) | run 31 |
 | Scan | full scan, chains by clock | 810, 811, 810, 811 in each partition, top 848, 849, 848, 849 (clk_core) and 32 (clk_laser); shift simulation passes on every chain | run 18 |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels, with seven reasoned exclusions at each | run 18 |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20, partition 29 of 30 and 19 of 20; every survivor has a reason in doc/verification.rst | run 19 |
 | Partition size | about 17,000 cells | 27,567 synthesized, 34,231 placed after the ECO (four taps) | runs 28, 29 |
-| Top size | about 14,000 cells | 31,766 synthesized, 40,099 placed after the ECO (four taps) | run 29 |
+| Top size | about 14,000 cells | 31,766 synthesized, 40,099 placed after the ECO (four taps) | runs 29, 31 |
 
 The IR drop figures take the block's own supply pins as ideal sources. The
 drop along the SoC's straps to those pins is the SoC's share (the
@@ -209,6 +187,50 @@ off.
 | `flow/`, `scripts/`, `Makefile` | kit set-up, synthesis, scan, floorplan, grid, placement, clock tree, routing, GDS, views and own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run table, run records, recorded sign-off figures and layout pictures |
+
+## Release 1.3
+
+Release 1.3 is commit `52e841f`, on the figures of run 31 (the run 31
+record in `runs/`): `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of that commit with an empty build folder, at the pinned thread
+counts, 2 h 42 min. Both levels gave `SIGNOFF PASS` (30 and 31 checks), the
+six random-start reset runs passed at both levels inside `make signoff`,
+every project check passed except the clock trunk rule and partition
+utilization, `signoff run signoff/LEVEL.toml --release` passed at both
+levels on the same build (31 and 32 checks), and `make handoff` wrote the
+views with their checksums. `runs/signoff.csv` holds run 31's figures,
+written by that run's `--record`.
+
+Changed since release 1.2:
+
+* RTL: four-tap resamplers (`INTERP_TAPS = 4`), with a reference model that
+  holds its own tap count; the sweep-end release serves each sweep's end on
+  its own; the marker capture takes its held event off the laser reset and
+  drops events taken with a forced end; the correction assertion sits at
+  the partition's top and allows a skipped sweep's late correction. Each has
+  a test of its own (doc/verification.rst).
+* Both levels build their clock trees by plan (the specification's section
+  10), with held clock cells four sites apart.
+* The ECO puts a clock delay ahead of a gate only where it raises the
+  gate's slack, keeps hold buffers clear of setup misses, starts a round
+  again with a net cleared where its router stops on a pin without access
+  point (DRT-1231), and routes again a kept trunk net whose metal touches
+  another net's.
+* The trunk pass leaves the stage's input in place where its router stops
+  on DRT-1231, and in the last pass of each level gives a trunk net that
+  its straightening puts over the antenna ratio its wire from before the
+  pass back ahead of its router.
+* The top's status outputs are budgeted at 3.57 ns.
+
+Open, and the reason why the design is **not signed off**:
+
+* The clock trunk rule: 64.8 um of 41.4 mm in the partition and 118.3 um
+  of 43.4 mm at the top are off Metal4 and Metal5 in the final databases
+  (none below the trunk width); the run 31 record gives the nets.
+* Partition utilization: 53.79% against 53%.
+* The partition antenna check, added after this release (commit
+  `d78a3c0`) and run on run 31's build: three gates inside the partitions
+  are over the antenna ratio in the top's GDS (run 31 record).
 
 ## Release 1.2
 
