@@ -309,7 +309,7 @@ CHANNEL_VIEW_DB   ?= $(CHANNEL)/final.odb
 CHANNEL_VIEW_SPEF ?= $(CHANNEL)/final.spef
 VIEW_CORNERS      := slow typical fast
 
-$(eval $(call content_stamp,views-scp_channel,$(CHANNEL_VIEW_DB) $(CHANNEL_VIEW_SPEF) flow/lib/views.tcl flow/lib/timing_model.tcl flow/lib/trunk_access.tcl $(CHANNEL_SETUP)))
+$(eval $(call content_stamp,views-scp_channel,$(CHANNEL_VIEW_DB) $(CHANNEL_VIEW_SPEF) flow/lib/views.tcl flow/lib/timing_model.tcl flow/lib/trunk_access.tcl flow/lib/antenna_pins.tcl $(CHANNEL_SETUP)))
 
 $(CHANNEL)/views/scp_channel.lef: $(STAMPS)/views-scp_channel.sha
 	$(call run_stage,$(CHANNEL)/logs/views_lef.log,\

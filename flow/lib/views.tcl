@@ -5,6 +5,7 @@
 source flow/lib/common.tcl
 source flow/lib/timing_model.tcl
 source flow/lib/trunk_access.tcl
+source flow/lib/antenna_pins.tcl
 flow_start
 set view [flow_env VIEW]
 
@@ -152,13 +153,19 @@ if {$view eq "lef"} {
   read_db [flow_env DATABASE]
   set notches [views_trunk_notches]
   write_abstract_lef -bloat_occupied_layers $stage_dir/$design_name.bloated.lef
-  set cut [views_cut_notches $stage_dir/$design_name.bloated.lef $stage_dir/$design_name.lef $notches]
+  set cut [views_cut_notches $stage_dir/$design_name.bloated.lef $stage_dir/$design_name.notched.lef $notches]
   if {$cut < [llength $notches]} {
     error "views: [llength $notches] trunk pin notches but $cut obstruction rectangles cut"
   }
   foreach notch $notches {
     puts [format "views: obstruction on %s cut back around a trunk pin to %.3f %.3f %.3f %.3f" {*}$notch]
   }
+  # Antenna gate and diffusion areas of the pins (antenna_pins.tcl)
+  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  set areas [antenna_lef_areas [list $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $kit/sg13g2_sram/lef/$::sram_master.lef]]
+  set pins [antenna_pin_areas [ord::get_db_block] $areas]
+  set given [antenna_write_pins $stage_dir/$design_name.notched.lef $stage_dir/$design_name.lef $pins]
+  puts "views: antenna areas given to $given of [dict size $pins] signal pins"
 } else {
   # The model is written without port drivers, which the characteriser
   # would add to every arc, and without derates, which the top applies to
