@@ -23,7 +23,7 @@ HANDOFF_CORNERS   := slow typical fast
 HANDOFF_MODES     := func shift capture
 
 HANDOFF_CHANNEL_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(corner) $(HANDOFF_VIEWS)/scp_channel_$(corner).lib)
-HANDOFF_SCRIPTS      := scripts/handoff/views.tcl flow/lib/common.tcl flow/enping_scp/setup.tcl \
+HANDOFF_SCRIPTS      := scripts/handoff/views.tcl flow/lib/common.tcl flow/lib/antenna_pins.tcl flow/enping_scp/setup.tcl \
                         $(wildcard constraints/enping_scp/*.sdc)
 HANDOFF_TOP_INPUTS   := $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_VIEWS)/scp_channel.lef \
                         $(filter %.lib,$(HANDOFF_CHANNEL_LIBS)) $(HANDOFF_SCRIPTS)

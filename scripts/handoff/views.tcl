@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/lib/common.tcl
+source flow/lib/antenna_pins.tcl
 flow_start
 set view     [flow_env VIEW]
 set database [flow_env DATABASE]
@@ -99,7 +100,15 @@ if {$view eq "abstract"} {
   flow_read_physical
   read_lef [flow_env CHANNEL_LEF]
   read_db $database
-  write_abstract_lef -bloat_occupied_layers $stage_dir/$design_name.lef
+  write_abstract_lef -bloat_occupied_layers $stage_dir/$design_name.plain.lef
+  # Antenna gate and diffusion areas of the pins, from the cells' and the
+  # partition's views (antenna_pins.tcl)
+  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  set areas [antenna_lef_areas [list $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+      $kit/sg13g2_sram/lef/$::sram_master.lef [flow_env CHANNEL_LEF]]]
+  set pins [antenna_pin_areas [flow_block] $areas]
+  set given [antenna_write_pins $stage_dir/$design_name.plain.lef $stage_dir/$design_name.lef $pins]
+  puts "views: antenna areas given to $given of [dict size $pins] signal pins"
 
   set die [[flow_block] getDieArea]
   set lines [list [format "%s outline %.2f x %.2f um" $design_name [flow_um [$die dx]] [flow_um [$die dy]]] ""]
