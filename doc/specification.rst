@@ -593,6 +593,15 @@ partition's trunk leaves it eastward along the band on the same layer. A
 pin on Metal3 lies under the abstract's obstruction of the whole outline,
 so the last 2.0 to 3.5 um of the top's trunk to it stayed on Metal3 (run 15).
 
+The partition's abstract gives each signal pin the antenna values of the
+cell pins on its net inside the partition, on the pin's own layer: the sum
+of the sinks' gate areas (``ANTENNAGATEAREA``) and the sum of the drivers'
+and diodes' diffusion areas (``ANTENNADIFFAREA``), as the kit's cell views
+give them. The top's antenna check and repair then count the gates inside
+the partitions that its wires reach. The partition's own wire to those
+gates is not given (no ``ANTENNAPARTIALMETALAREA``); the partition antenna
+check on the top's GDS counts it.
+
 ================================================ ========= ======= ============================
 pins                                             edge      layer   place
 ================================================ ========= ======= ============================
