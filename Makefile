@@ -248,14 +248,15 @@ $(CHANNEL)/routed.spef: $(STAMPS)/routed-extract-scp_channel.sha
 	@cp $(CHANNEL)/routed_extract/final.spef $@
 
 # The ECO routes clock nets whose pins changed again, so its database gets
-# the same trunk pin access pass. The ECO's own report times its wires
+# the same trunk pin access pass. It puts an antenna diode on each signal
+# input's net at the pin (INPUT_DIODE, flow/lib/eco.tcl). The ECO's own report times its wires
 # before the pass, and the final extraction after it.
 $(eval $(call content_stamp,eco-scp_channel,$(CHANNEL)/routed.odb $(CHANNEL)/routed.spef flow/lib/eco.tcl \
   flow/lib/gate_skew.tcl flow/lib/clock_trim.tcl flow/lib/clock_share.tcl $(TRUNK_ROUTE) $(CHANNEL_SETUP)))
 
 $(CHANNEL)/final.odb: $(STAMPS)/eco-scp_channel.sha
 	$(call eco_stage,$(CHANNEL)/logs/eco.log,\
-	  DESIGN=scp_channel STAGE_DIR=$(CHANNEL)/eco ROUTED_DB=$(CHANNEL)/routed.odb ROUTED_SPEF=$(CHANNEL)/routed.spef \
+	  DESIGN=scp_channel STAGE_DIR=$(CHANNEL)/eco ROUTED_DB=$(CHANNEL)/routed.odb ROUTED_SPEF=$(CHANNEL)/routed.spef INPUT_DIODE=sg13g2_antennanp \
 	  $(OPENROAD) -no_init -exit flow/lib/eco.tcl,$(CHANNEL)/eco)
 	@cat $(CHANNEL)/eco/eco.rpt
 	$(call trunk_pass,$(CHANNEL)/logs/eco_trunk.log,DESIGN=scp_channel TRUNK_LAST=1,$(CHANNEL)/eco_trunk,$(CHANNEL)/eco/final.odb)

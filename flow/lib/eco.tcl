@@ -795,6 +795,61 @@ flow_switch_mode $main_mode
 flow_mark repair
 
 # ----------------------------------------------------------------------------
+# Antenna diodes at block inputs
+# ----------------------------------------------------------------------------
+# A level whose ECO gets INPUT_DIODE=MASTER gives each signal input a diode of
+# that master on the input's own net, placed at the pin and legalized with
+# the new cells. The level above reaches a block input on Metal3 with a
+# wire whose driver may join it only on a higher layer, and its antenna
+# check and repair cannot see the block's own wire to the gate: in run 31's
+# GDS three hold buffers at partition inputs were over the ratio (207.4 to
+# 284.3, the block's own Metal1 and Metal2 adding up to 76 of it), while
+# the top's check read 197.14 for the worst. A diode inside the block joins
+# the net below the pin's layer, so the gate is protected at every step
+# whatever wire reaches the pin, and the abstract gives the pin the diode's
+# diffusion area. An input whose net already holds a diode gets none.
+proc eco_input_diodes {master_name} {
+  set block [flow_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name for the input diodes"
+  }
+  set core [$block getCoreArea]
+  set given 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set sinks 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        incr diodes
+      } elseif {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks == 0 || $diodes > 0} continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set inst [odb::dbInst_create $block $master input_diode_$given]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    incr given
+  }
+  puts "eco: $given antenna diodes of $master_name at block inputs"
+  return $given
+}
+
+if {[info exists ::env(INPUT_DIODE)] && $::env(INPUT_DIODE) ne ""} {
+  eco_input_diodes $::env(INPUT_DIODE)
+}
+
+# ----------------------------------------------------------------------------
 # Legalisation of new and resized cells
 # ----------------------------------------------------------------------------
 # Cells that the repairs left alone are locked, so that only new, resized and
