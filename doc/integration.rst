@@ -427,10 +427,14 @@ levels, and are estimates to that extent:
   layouts, setup +0.068 ns and hold +0.007 ns in every mode and corner, is
   the figure that holds (section 11).
 * The top's DRC, LVS and antenna check treat the partition as a black box,
-  whose own DRC, LVS and antenna check passed (run 31). The partition's
-  abstract has no antenna gate area, so the gates inside the partitions
-  that the top's wires reach are counted only by the project's partition
-  antenna check (section 11).
+  whose own DRC, LVS and antenna check passed (run 31). Release 1.3's
+  abstracts of both levels have no antenna values, so the gates inside the
+  partitions that the top's wires reach are counted only by the project's
+  partition antenna check (section 11). From commit ``88b145e`` on, the
+  partition's abstract and the top's hand-off abstract give each signal pin
+  the gate and diffusion areas of the cell pins on its net; the installed
+  antenna checker still does not count a block's own wire to those gates.
+  No release has been built with them yet (run 32 record).
 
 At the fast corner the SRAM timing comes from the kit's -55 C view and the
 cells' from the -40 C one. No figure rests on a typical-only SRAM model,

@@ -599,8 +599,12 @@ of the sinks' gate areas (``ANTENNAGATEAREA``) and the sum of the drivers'
 and diodes' diffusion areas (``ANTENNADIFFAREA``), as the kit's cell views
 give them. The top's antenna check and repair then count the gates inside
 the partitions that its wires reach. The partition's own wire to those
-gates is not given (no ``ANTENNAPARTIALMETALAREA``); the partition antenna
-check on the top's GDS counts it.
+gates is not given (no ``ANTENNAPARTIALMETALAREA``, which the installed
+checker does not read for a block's pin); the partition antenna check on
+the top's GDS counts it. The partition's ECO therefore puts an antenna diode
+(``sg13g2_antennanp``) on each signal input's net at its pin, so that the
+gate is protected at every metal step whatever wire of the top reaches the
+pin, and the abstract gives the pin the diode's diffusion area.
 
 ================================================ ========= ======= ============================
 pins                                             edge      layer   place

@@ -32,6 +32,23 @@ each stands in `signoff/pending` with its figure:
   top-level Metal3 wires, are over the ratio of 200 (284.3, 210.8 and
   207.4). The flow has no mend for them yet.
 
+Since release 1.3 the partition's abstract, and the top's hand-off
+abstract, give each signal pin the antenna gate and diffusion areas of the
+cell pins on its net, and the partition's ECO puts an antenna diode on each
+signal input at its pin. Run 32, one `make signoff SIGNOFF_FLAGS=--record`
+of commit `e0adb6b` (the abstract's antenna values, without the diodes),
+did **not** sign off the top: `SIGNOFF PASS scp_channel` as in run 31, but
+`SIGNOFF FAIL enping_scp` on the antenna ratio of the trunk net
+`clknet_spine_partitions` (242.63 against 200), which the second ECO round
+had left without wire while reporting no net over the ratio; flat hold
+also missed by 0.005 ns at four top output ports at the fast corner. The
+partition antenna check then found one gate over the ratio, against three.
+The input diodes were tried only on a copy of run 31's build (trial 32t):
+there the partition antenna check passed, with no gate inside a partition
+over the ratio, but the top met the same ECO fault on two trunk nets. So the flow of the current commit has no
+signed-off top; release 1.3 is the build to hand over. The run 32 record
+gives the figures and the cause, and `signoff/pending` lists each item.
+
 Release 1.3 is the first release of the RTL with four-tap resamplers, as
 the requirements ask, a sweep-end release that serves each sweep on its own,
 a marker capture whose held event the laser reset never clears, and a
@@ -134,7 +151,8 @@ register that hangs on a branch clock net with too slow a slew to the
 nearest leaf buffer's net; it repairs slew, capacitance, hold (to 0.05 ns, with hold buffers kept 0.1 ns from a setup miss) and setup,
 puts one buffer ahead of a partition input that is still short of hold,
 then repairs slew and capacitance once more on
-placement estimates for the nets that the repairs created; it legalizes only
+placement estimates for the nets that the repairs created; in the partition
+it puts an antenna diode on each signal input's net at its pin; it legalizes only
 the cells that changed, reroutes the changed nets and the clock nets whose
 pins changed, keeping the other clock wires, and repairs antennas on the
 detailed routes. Where its detailed router stops on a pin without access
@@ -160,8 +178,9 @@ insertion, clock-tree pin slew, partition utilization and channel widths, the
 clock trunk rule in every routed database, the gap between each clock gate
 and its root buffer in both levels' final databases, TopMetal2 spacing, the
 antenna ratio of the gates inside the partitions in the top's GDS (which the
-command's antenna check cannot count, since the partition's abstract has no
-antenna gate area; `scripts/signoff/partition_antenna.py` runs the kit's
+command's antenna check cannot count in full: the partition's abstract gives
+its pins' gate areas, but not the partition's own wire to the gates;
+`scripts/signoff/partition_antenna.py` runs the kit's
 antenna deck on the top's GDS, made stricter so that a net counts as
 protected at a metal step only when a diode or a driver joins it at that step
 or below), the derates as the timer reads them, the top's timing model against flat timing, a scan
