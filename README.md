@@ -30,7 +30,7 @@ each stands in `signoff/pending` with its figure:
   (`make signoff-partition-antenna`, added after release 1.3 and run on run
   31's build): three hold buffers at partition inputs, reached by long
   top-level Metal3 wires, are over the ratio of 200 (284.3, 210.8 and
-  207.4). The flow has no mend for them yet.
+  207.4). The mend below came after release 1.3.
 
 Since release 1.3 the partition's abstract, and the top's hand-off
 abstract, give each signal pin the antenna gate and diffusion areas of the
@@ -45,8 +45,8 @@ also missed by 0.005 ns at four top output ports at the fast corner. The
 partition antenna check then found one gate over the ratio, against three.
 The input diodes were tried only on a copy of run 31's build (trial 32t):
 there the partition antenna check passed, with no gate inside a partition
-over the ratio, but the top met the same ECO fault on two trunk nets. So the flow of the current commit has no
-signed-off top; release 1.3 is the build to hand over. The run 32 record
+over the ratio, but the top met the same ECO fault on two trunk nets. So
+the flow of the current commit has no signed-off top; release 1.3 is the build to hand over. The run 32 record
 gives the figures and the cause, and `signoff/pending` lists each item.
 
 Release 1.3 is the first release of the RTL with four-tap resamplers, as
