@@ -29,7 +29,7 @@ module resampler
   localparam int SUM_WIDTH     = ADC_WIDTH + COEFF_WIDTH + 3;
   localparam int OUTPUT_SHIFT  = 10;
   localparam int TAP_ROWS      = DIGITS + 1;
-  localparam int TOTAL_ROWS    = 2 * TAPS + 1;
+  localparam int TOTAL_ROWS    = TAPS * TAP_ROWS + 1;
   localparam int ROWS          = (TAP_ROWS > TOTAL_ROWS) ? TAP_ROWS : TOTAL_ROWS;
 
   typedef logic signed [COEFF_WIDTH-1:0]                   coeff_t;
@@ -83,6 +83,34 @@ module resampler
 
   localparam coeff_table_t COEFF_TABLE = build_coeff_table();
 
+  // Signed width of each tap's weights over all fractions. The outer taps
+  // stay within +-1,051 at four taps, so their partial products are four
+  // bits narrower than those of the inner taps.
+  typedef int tap_widths_t [TAPS];
+
+  function automatic tap_widths_t build_coeff_widths();
+    tap_widths_t widths;
+    longint      low;
+    longint      high;
+    longint      weight;
+    for (int k = 0; k < TAPS; k++) begin
+      low  = 0;
+      high = 0;
+      for (int p = 0; p < FRACTIONS; p++) begin
+        weight = lagrange_weight(p, k);
+        low    = (weight < low) ? weight : low;
+        high   = (weight > high) ? weight : high;
+      end
+      widths[k] = 1;
+      while ((low < -(longint'(1) << (widths[k] - 1))) || (high > (longint'(1) << (widths[k] - 1)) - 1)) begin
+        widths[k] = widths[k] + 1;
+      end
+    end
+    return widths;
+  endfunction
+
+  localparam tap_widths_t COEFF_BITS = build_coeff_widths();
+
   // ==========================================================================
   // Arithmetic helpers
   // ==========================================================================
@@ -100,10 +128,12 @@ module resampler
     return digits;
   endfunction
 
-  // Partial product with its sign bit inverted, so that every row is
-  // non-negative and the sign extension folds into ROUNDING
-  function automatic logic [PARTIAL_WIDTH-1:0] booth_partial(logic [2:0] digit, logic [COEFF_WIDTH-1:0] multiplicand);
+  // Partial product of a weight of width bits, width + 1 bits wide, with its
+  // sign bit inverted, so that every row is non-negative and the sign
+  // extension folds into ROUNDING
+  function automatic logic [PARTIAL_WIDTH-1:0] booth_partial(logic [2:0] digit, logic [COEFF_WIDTH-1:0] multiplicand, int width);
     logic [PARTIAL_WIDTH-1:0] selected;
+    logic [PARTIAL_WIDTH-1:0] mask;
     if (digit[0]) begin
       selected = {multiplicand[COEFF_WIDTH-1], multiplicand};
     end else if (digit[1]) begin
@@ -112,7 +142,8 @@ module resampler
       selected = '0;
     end
     selected = selected ^ {PARTIAL_WIDTH{digit[2]}};
-    return selected ^ (PARTIAL_WIDTH'(1) << (PARTIAL_WIDTH - 1));
+    mask     = (PARTIAL_WIDTH'(1) << (width + 1)) - PARTIAL_WIDTH'(1);
+    return (selected & mask) ^ (PARTIAL_WIDTH'(1) << width);
   endfunction
 
   // Rounding constant plus the sign corrections of every tap
@@ -121,7 +152,7 @@ module resampler
     value = 512;
     for (int k = 0; k < TAPS; k++) begin
       for (int j = 0; j < DIGITS; j++) begin
-        value = value - (longint'(1) << (PARTIAL_WIDTH - 1 + 2 * j));
+        value = value - (longint'(1) << (COEFF_BITS[k] + 2 * j));
       end
     end
     return SUM_WIDTH'(value);
@@ -130,13 +161,13 @@ module resampler
   localparam row_t ROUNDING = rounding_constant();
 
   // Rows of sample * coefficient, less the sign corrections
-  function automatic rows_t tap_rows(logic [ADC_WIDTH-1:0] sample, logic [COEFF_WIDTH-1:0] coefficient);
+  function automatic rows_t tap_rows(logic [ADC_WIDTH-1:0] sample, logic [COEFF_WIDTH-1:0] coefficient, int width);
     rows_t  rows;
     booth_t digits;
     rows   = '0;
     digits = booth_encode(sample);
     for (int j = 0; j < DIGITS; j++) begin
-      rows[j]           = SUM_WIDTH'(booth_partial(digits[j], coefficient)) << (2 * j);
+      rows[j]           = SUM_WIDTH'(booth_partial(digits[j], coefficient, width)) << (2 * j);
       rows[DIGITS][2*j] = digits[j][2];
     end
     return rows;
@@ -219,6 +250,8 @@ module resampler
     end
   end
 
+  // Only the low COEFF_BITS[k] bits of each weight are read, so synthesis
+  // keeps only those bits of the register.
   always_ff @(posedge clk) begin
     if (rs_valid) begin
       for (int k = 0; k < TAPS; k++) begin
@@ -228,68 +261,68 @@ module resampler
   end
 
   // ==========================================================================
-  // Products in carry-save form
+  // Sum of the taps in carry-save form
   // ==========================================================================
 
-  logic [TAPS-1:0][1:0][SUM_WIDTH-1:0] product;
-  logic                                product_valid;
-
-  always_ff @(posedge clk) begin
-    if (fetch_valid) begin
-      for (int k = 0; k < TAPS; k++) begin
-        product[k] <= carry_save_tree(tap_rows(window[k], coeff[k]), TAP_ROWS);
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Sum of the taps
-  // ==========================================================================
-
+  // The Booth rows of all taps and the rounding constant are reduced in one
+  // tree, so that the first pipeline register holds one carry-save pair
+  // rather than one pair per tap. The sum is the same modulo 2^SUM_WIDTH
+  // whatever the order of reduction.
   rows_t                     total_rows;
+  rows_t                     tap_k_rows [TAPS];
   logic [1:0][SUM_WIDTH-1:0] partial;
-  logic                      partial_valid;
+  logic                      product_valid;
 
   always_comb begin
     total_rows = '0;
     for (int k = 0; k < TAPS; k++) begin
-      total_rows[2*k]   = product[k][0];
-      total_rows[2*k+1] = product[k][1];
+      tap_k_rows[k] = tap_rows(window[k], coeff[k], COEFF_BITS[k]);
+      for (int r = 0; r < TAP_ROWS; r++) begin
+        total_rows[TAP_ROWS*k+r] = tap_k_rows[k][r];
+      end
     end
-    total_rows[2*TAPS] = ROUNDING;
+    total_rows[TAPS*TAP_ROWS] = ROUNDING;
   end
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
+    if (fetch_valid) begin
       partial <= carry_save_tree(total_rows, TOTAL_ROWS);
     end
   end
 
   // ==========================================================================
-  // Final add
+  // Final add and saturation
   // ==========================================================================
 
-  row_t                              sum;
-  logic [SUM_WIDTH-OUTPUT_SHIFT-1:0] total;
-  logic                              total_valid;
+  row_t               sum;
+  logic signed [15:0] total;
+  logic               partial_valid;
+  logic signed [15:0] total_delayed;
+  logic               total_valid;
 
   assign sum = prefix_add(partial[0], partial[1]);
 
   always_ff @(posedge clk) begin
-    if (partial_valid) begin
-      total <= sum[SUM_WIDTH-1:OUTPUT_SHIFT];
+    if (product_valid) begin
+      total <= saturate(sum[SUM_WIDTH-1:OUTPUT_SHIFT]);
     end
   end
 
   // ==========================================================================
-  // Saturation and output
+  // Output
   // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (partial_valid) begin
+      total_delayed <= total;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_data <= '0;
     end else if (total_valid) begin
-      out_data <= saturate(total);
+      out_data <= total_delayed;
     end
   end
 
