@@ -65,7 +65,9 @@ define trunk_pass
 endef
 
 # An ECO round that stops on a pin without access point lists the pin's net
-# in STAGE_DIR/reroute.nets and says "eco: start again" (eco.tcl, eco_route).
+# in STAGE_DIR/reroute.nets and says "eco: start again" (eco.tcl, eco_route),
+# and one whose antenna round leaves a net without wire lists that net in
+# STAGE_DIR/antenna.nets and says the same (eco.tcl, eco_antenna_open).
 # It is started again, up to four times in all, with the list of the starts
 # before it; the first start begins with an empty list, and the log of each
 # start that stopped so is kept beside the last.
@@ -73,7 +75,7 @@ endef
 define eco_stage
 	@mkdir -p $(dir $(1)) $(3)
 	@echo "flow: $(notdir $(basename $(1)))"
-	@rm -f $(3)/reroute.nets $(1).start*
+	@rm -f $(3)/reroute.nets $(3)/antenna.nets $(1).start*
 	@for start in 1 2 3 4; do \
 	   if ( $(2) ) > $(1) 2>&1; then exit 0; fi; \
 	   if ! grep -q 'eco: start again' $(1); then tail -30 $(1); echo "flow: $(1) failed"; exit 1; fi; \

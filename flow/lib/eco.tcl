@@ -849,6 +849,69 @@ if {[info exists ::env(INPUT_DIODE)] && $::env(INPUT_DIODE) ne ""} {
   eco_input_diodes $::env(INPUT_DIODE)
 }
 
+# Nets that an earlier start of this stage saw lose their wire in the antenna
+# rounds below (STAGE_DIR/antenna.nets) get an antenna diode at each gate
+# pin here, before the global route, so that the first detailed route lays
+# them with their diodes and the antenna rounds have no need to touch them.
+# In run 32 and trial 32t the second round's repair gave the top's trunk net
+# clknet_spine_partitions a diode, which takes the net's wire, and the
+# router, called again in the same session, left the net without wire while
+# the check, which counts only wires, reported no net over the ratio; the
+# last trunk pass then routed it without the diode (242.63 at sign-off).
+proc eco_antenna_listed {} {
+  set path $::stage_dir/antenna.nets
+  if {![file exists $path]} {
+    return {}
+  }
+  set handle [open $path]
+  set names [lsort -unique [split [string trim [read $handle]] "\n"]]
+  close $handle
+  return $names
+}
+
+proc eco_gate_diodes {master_name names} {
+  set block [flow_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name for the gate diodes"
+  }
+  set core [$block getCoreArea]
+  set given 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: net $name listed for gate diodes is not in the database"
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} continue
+      if {![string match CORE* [[$inst getMaster] getType]]} continue
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      set index $given
+      while {[$block findInst gate_diode_$index] ne "NULL"} {
+        incr index
+      }
+      set diode [odb::dbInst_create $block $master gate_diode_$index]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr given
+    }
+  }
+  puts "eco: $given antenna diodes of $master_name at the gates of [llength $names] listed nets"
+  return $given
+}
+
+set antenna_listed [eco_antenna_listed]
+if {[llength $antenna_listed]} {
+  eco_gate_diodes sg13g2_antennanp $antenna_listed
+}
+
 # ----------------------------------------------------------------------------
 # Legalisation of new and resized cells
 # ----------------------------------------------------------------------------
@@ -1062,11 +1125,50 @@ proc eco_detailed_route {} {
   set ::eco_routed_clock_pins [eco_clock_pins]
 }
 
+# Nets of two or more pins without wire
+proc eco_open_nets {} {
+  set open {}
+  foreach net [[flow_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend open [$net getName]
+  }
+  return $open
+}
+
+# A net that an antenna round leaves without wire is listed, and the stage
+# starts again, so that the listed net gets its diodes before the first
+# detailed route (eco_gate_diodes above).
+proc eco_antenna_open {round open_before} {
+  set opened {}
+  foreach name [eco_open_nets] {
+    if {$name ni $open_before} {
+      lappend opened $name
+    }
+  }
+  if {![llength $opened]} return
+  foreach name $opened {
+    if {$name in $::antenna_listed} {
+      error "eco: net $name without wire after antenna round $round again, with diodes at its gates"
+    }
+  }
+  set handle [open $::stage_dir/antenna.nets a]
+  foreach name $opened {
+    puts $handle $name
+  }
+  close $handle
+  error "eco: start again: [llength $opened] nets without wire after antenna round $round ([join $opened {, }]), listed for gate diodes"
+}
+
 eco_detailed_route
+set open_before [eco_open_nets]
+puts "eco: [llength $open_before] nets of two or more pins without wire after the detailed route"
 for {set round 1} {$round <= 3} {incr round} {
   if {[check_antennas -report_file $stage_dir/antenna.rpt] == 0} break
   repair_antennas -iterations 1 -ratio_margin 30
   eco_detailed_route
+  eco_antenna_open $round $open_before
   flow_mark "antenna round $round"
 }
 set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]

@@ -158,7 +158,10 @@ pins changed, keeping the other clock wires, and repairs antennas on the
 detailed routes. Where its detailed router stops on a pin without access
 point (DRT-1231), the round lists that pin's net in its stage folder and
 stops, and make starts the round again, up to four starts in all, each
-clearing the listed nets' wires with the changed nets'. A kept trunk net
+clearing the listed nets' wires with the changed nets'. Where an antenna
+round leaves a net without wire, the round lists that net and stops in the
+same way, and the next start puts an antenna diode at each of the net's
+gate pins before its global route. A kept trunk net
 whose metal touches another net's is routed again too. The trunk pass then runs on its output
 (`flow/lib/trunk_route.tcl`), with antenna rounds while nets other than the
 trunk nets it restores are over the ratio; where its router stops on a pin
