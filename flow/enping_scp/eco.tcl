@@ -6,3 +6,18 @@
 # and resized cells legalize on any free row, as the route stage's repair
 # cells do.
 source flow/enping_scp/repair.tcl
+
+# The status outputs' hold is timed from the mean clock arrival. With the
+# partitions' registers in it, the flat mean lies later than the top's
+# own, and in run 32 the project's flat check missed hold by 0.005 ns at
+# status_segment[2], [3] and [5] at the fast corner while the top's
+# sign-off had +0.025 ns. The ECO's hold repair therefore asks 0.05 ns more
+# of these ports than the SDC does; sign-off and the flat check read the SDC
+# alone.
+proc flow_sdc_additions {mode} {
+  if {![info exists ::core_clock]} {
+    error "eco: the SDC of mode $mode set no core_clock for the status hold margin"
+  }
+  set_output_delay {*}$::core_clock -min -0.05 [get_ports status_*]
+}
+flow_sdc_additions $::flow_mode

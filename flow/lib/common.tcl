@@ -72,6 +72,9 @@ proc flow_read_sdc {mode} {
     unset -nocomplain ::env(SIGNOFF_CORNER)
   }
   read_sdc constraints/$::design_name/$mode.sdc
+  if {[info procs flow_sdc_additions] ne ""} {
+    flow_sdc_additions $mode
+  }
   set ::flow_mode $mode
 }
 

@@ -172,7 +172,9 @@ the second round on the first round's own extraction, so that the nets that
 the first round created are repaired on extracted parasitics (`make
 eco-first-enping_scp` stops after the first round). At the top, setup
 repair is also followed by the removal of series runs of four or more
-rebuffer cells (`flow/enping_scp/repair.tcl`).
+rebuffer cells (`flow/enping_scp/repair.tcl`), and its hold repair asks
+0.05 ns more hold of the `status_*` outputs than the SDC does, for the
+flat check's later mean clock arrival (`flow/enping_scp/eco.tcl`).
 
 The project's own checks, each with a target that runs it on a bad input and
 must see it fail, cover what the sign-off command does not measure: flat
