@@ -253,19 +253,45 @@ $(CHANNEL)/routed.spef: $(STAMPS)/routed-extract-scp_channel.sha
 # the same trunk pin access pass. It puts an antenna diode on each signal
 # input's net at the pin (INPUT_DIODE, flow/lib/eco.tcl). The ECO's own report times its wires
 # before the pass, and the final extraction after it.
+#
+# The ECO runs twice, as at the top: the second round repairs on the first
+# round's own extraction, since the first round times the nets that it
+# creates on placement estimates. In run 33 the first round's clock window
+# buffers ahead of the resampler's clock gates made those registers' clocks
+# later than the round had timed, and ten scan inputs fed from the Hilbert
+# filter's tag registers missed hold by up to 0.032 ns at sign-off.
 $(eval $(call content_stamp,eco-scp_channel,$(CHANNEL)/routed.odb $(CHANNEL)/routed.spef flow/lib/eco.tcl \
   flow/lib/gate_skew.tcl flow/lib/clock_trim.tcl flow/lib/clock_share.tcl $(TRUNK_ROUTE) $(CHANNEL_SETUP)))
 
-$(CHANNEL)/final.odb: $(STAMPS)/eco-scp_channel.sha
+$(CHANNEL)/eco_trunk/routed.odb: $(STAMPS)/eco-scp_channel.sha
 	$(call eco_stage,$(CHANNEL)/logs/eco.log,\
 	  DESIGN=scp_channel STAGE_DIR=$(CHANNEL)/eco ROUTED_DB=$(CHANNEL)/routed.odb ROUTED_SPEF=$(CHANNEL)/routed.spef INPUT_DIODE=sg13g2_antennanp \
 	  $(OPENROAD) -no_init -exit flow/lib/eco.tcl,$(CHANNEL)/eco)
 	@cat $(CHANNEL)/eco/eco.rpt
 	$(call trunk_pass,$(CHANNEL)/logs/eco_trunk.log,DESIGN=scp_channel TRUNK_LAST=1,$(CHANNEL)/eco_trunk,$(CHANNEL)/eco/final.odb)
 	@grep -E 'trunk access|Number of violations' $(CHANNEL)/logs/eco_trunk.log | tail -8
-	@cp $(CHANNEL)/eco_trunk/final.def $(CHANNEL)/final.def
-	@cp $(CHANNEL)/eco_trunk/final.v $(CHANNEL)/final.v
-	@cp $(CHANNEL)/eco_trunk/routed.odb $@
+
+$(eval $(call content_stamp,eco-extract-scp_channel,$(CHANNEL)/eco_trunk/routed.odb flow/lib/extract.tcl $(CHANNEL_SETUP)))
+
+$(CHANNEL)/eco_extract/final.spef: $(STAMPS)/eco-extract-scp_channel.sha
+	$(call run_stage,$(CHANNEL)/logs/eco_extract.log,\
+	  DESIGN=scp_channel STAGE_DIR=$(CHANNEL)/eco_extract FINAL_DB=$(CHANNEL)/eco_trunk/routed.odb \
+	  $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
+	@cat $(CHANNEL)/eco_extract/routed.rpt
+
+$(eval $(call content_stamp,eco2-scp_channel,$(CHANNEL)/eco_trunk/routed.odb $(CHANNEL)/eco_extract/final.spef flow/lib/eco.tcl \
+  flow/lib/gate_skew.tcl flow/lib/clock_trim.tcl flow/lib/clock_share.tcl $(TRUNK_ROUTE) $(CHANNEL_SETUP)))
+
+$(CHANNEL)/final.odb: $(STAMPS)/eco2-scp_channel.sha
+	$(call eco_stage,$(CHANNEL)/logs/eco2.log,\
+	  DESIGN=scp_channel STAGE_DIR=$(CHANNEL)/eco2 ROUTED_DB=$(CHANNEL)/eco_trunk/routed.odb ROUTED_SPEF=$(CHANNEL)/eco_extract/final.spef \
+	  INPUT_DIODE=sg13g2_antennanp $(OPENROAD) -no_init -exit flow/lib/eco.tcl,$(CHANNEL)/eco2)
+	@cat $(CHANNEL)/eco2/eco.rpt
+	$(call trunk_pass,$(CHANNEL)/logs/eco2_trunk.log,DESIGN=scp_channel TRUNK_LAST=1,$(CHANNEL)/eco2_trunk,$(CHANNEL)/eco2/final.odb)
+	@grep -E 'trunk access|Number of violations' $(CHANNEL)/logs/eco2_trunk.log | tail -8
+	@cp $(CHANNEL)/eco2_trunk/final.def $(CHANNEL)/final.def
+	@cp $(CHANNEL)/eco2_trunk/final.v $(CHANNEL)/final.v
+	@cp $(CHANNEL)/eco2_trunk/routed.odb $@
 
 $(CHANNEL)/final.v $(CHANNEL)/final.def: $(CHANNEL)/final.odb ;
 

@@ -167,10 +167,10 @@ whose metal touches another net's is routed again too. The trunk pass then runs 
 trunk nets it restores are over the ratio; where its router stops on a pin
 without access point (DRT-1231) the stage's input goes on without the pass,
 and the log says so. The GDS, the extraction and the
-partition's views are written from the stage's database. At the top the stage runs twice,
-the second round on the first round's own extraction, so that the nets that
-the first round created are repaired on extracted parasitics (`make
-eco-first-enping_scp` stops after the first round). At the top, setup
+partition's views are written from the stage's database. The stage runs twice at
+both levels, the second round on the first round's own extraction, so that
+the nets that the first round created are repaired on extracted parasitics
+(`make eco-first-enping_scp` stops after the top's first round). At the top, setup
 repair is also followed by the removal of series runs of four or more
 rebuffer cells (`flow/enping_scp/repair.tcl`), and its hold repair asks
 0.05 ns more hold of the `status_*` outputs than the SDC does, for the
