@@ -455,14 +455,17 @@ clock trunk rule    64.8 um of 41.4 mm of trunk wire in the partition and 118.3 
                     below Metal4 joined to a pin's via stack where no stack and path fit,
                     and wire laid by an ECO round (run 31 record).
 utilization         Partition utilization 53.79% against the specification's 53%, with
-                    four-tap resamplers in the fixed outline (run 31).
+                    four-tap resamplers in the fixed outline (run 31). The resampler
+                    with one carry-save tree (commit ``8489c12``, after release 1.3)
+                    gives 52.96% in run 33, which is not a release.
 partition antenna   In the top's GDS three hold buffers at partition inputs are over the
                     antenna ratio of 200 by the kit's deck made stricter: ``u_channel3``
                     ``adc_data[0]`` 284.3, ``u_channel3`` ``cor_phase[12]`` 210.8 and
                     ``u_channel0`` ``cor_freq[4]`` 207.4, each reached by a long top-level
                     Metal3 wire whose driver joins it only on Metal4 (``make
-                    signoff-partition-antenna`` on run 31's build). No mend is in the
-                    flow yet.
+                    signoff-partition-antenna`` on run 31's build). The partition's
+                    ECO puts an antenna diode on each signal input from commit
+                    ``eb93e93`` on, after release 1.3.
 status budget       Both levels' SDC give the status outputs 3.57 ns from commit
                     ``ac42e3c`` on, half the period as the specification derives it, in
                     place of 3.5 ns. At 3.57 ns run 16's final databases keep 1.465 ns

@@ -23,18 +23,19 @@ the hardened partition ``scp_channel``.
 The design is about twice the size first planned, as the following table
 gives. The plan's 82,000 placed cells assumed about 17,000 for the partition
 and 14,000 for the top. The resamplers have four taps (``INTERP_TAPS`` = 4,
-6,069 cells each in run 24), and the
+5,506 cells each in run 33), and the
 arithmetic units take about twice their planned cells, because the kit has
 no full-adder cell (run 01), and full scan and hold repair add more (runs 06,
 07 and 11). The outlines in section 9 were sized on the two-tap design of
 run 14 (23,911 and 27,491 cells synthesized, 159,606 routed in all). With
-four taps the partition fills 53.79% of its fixed outline against the 53%
-of its utilization target (run 28), a listed miss.
+four taps, and a resampler whose first pipeline register holds one
+carry-save pair for the sum of all taps (section 3.2), the partition fills 52.96% of its fixed outline
+against its 53% target (run 33).
 
 =============== ============ ================ =============== ==========
 level           planned      synthesized      routed          run
 =============== ============ ================ =============== ==========
-``scp_channel`` 17,000       27,567           34,235          24
+``scp_channel`` 17,000       26,918           33,714          33
 ``enping_scp``  14,000       31,766           39,614          24
 whole design    82,000                        176,554         24
 =============== ============ ================ =============== ==========
@@ -202,7 +203,12 @@ in Q2.14, rounded half away from zero:
 The table of ``64 x N`` coefficients is computed at elaboration from this
 formula with 64-bit integers.
 
-The resampler has a latency of five cycles. The resampled stream of each
+The resampler has a latency of five cycles. Its first pipeline register
+holds the sum of all taps' Booth rows and the rounding constant as one
+carry-save pair, reduced in one tree, and the next holds the saturated
+16-bit result. Each tap's partial products are as wide as its weights
+need over all fractions, 12 bits for the outer taps and 16 and 15 for the
+inner ones at four taps. The resampled stream of each
 channel carries the tags ``seg_first``, ``seg_sweep_start`` and
 ``seg_sweep_end`` with the samples.
 

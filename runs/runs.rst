@@ -124,6 +124,9 @@ run level                      stage reached  WNS ns  TNS ns  hold ns overflow  
 32  scp_channel, pin antennas  sign-off       +0.100  --      +0.045  --         0     511,098
 32  enping_scp, pin antennas   ECO, round 2   -0.023  -0.02   -0.006  --         0     569,667
 32  enping_scp                 sign-off       +0.133  --      +0.025  --         0     570,282
+33  scp_channel, one tree      ECO, round 1   -0.052  -0.05   -0.031  --         0     498,417
+33  scp_channel, one tree      ECO, round 2   +0.175  0.00    +0.038  --         0     500,268
+33  scp_channel, one tree      sign-off       +0.201  --      +0.035  --         0     500,990
 === ========================== ============== ======= ======= ======= ========== ===== =============
 
 Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
@@ -137,8 +140,10 @@ Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
 ``17_clean_signoff.rst``, ``17_worst_paths.rst``, ``18_clean_signoff.rst``,
 ``18_worst_paths.rst``, ``19_clean_signoff.rst``, ``19_worst_paths.rst``,
 ``20_clock_plan.rst``, ``21_planned_trees.rst``, ``22_four_taps.rst``,
-``25_closure.rst``, ``29_eco_restart.rst``, ``31_last_pass_antenna.rst`` and
-``32_antenna_values.rst``. Run 32 gives the partition's abstract antenna
+``25_closure.rst``, ``29_eco_restart.rst``, ``31_last_pass_antenna.rst``,
+``32_antenna_values.rst`` and ``33_one_tree_resampler.rst``. Run 33 lays out
+the resampler's single carry-save tree; its partition signs off at 52.96%
+utilization (run 33 record). Run 32 gives the partition's abstract antenna
 values on its pins; its top failed sign-off on the antenna ratio of a trunk
 net that the second ECO round left without wire (run 32 record).
 Run 31 is the clean run of release 1.3: the last trunk pass gives a trunk

@@ -32,22 +32,22 @@ each stands in `signoff/pending` with its figure:
   top-level Metal3 wires, are over the ratio of 200 (284.3, 210.8 and
   207.4). The mend below came after release 1.3.
 
-Since release 1.3 the partition's abstract, and the top's hand-off
-abstract, give each signal pin the antenna gate and diffusion areas of the
-cell pins on its net, and the partition's ECO puts an antenna diode on each
-signal input at its pin. Run 32, one `make signoff SIGNOFF_FLAGS=--record`
-of commit `e0adb6b` (the abstract's antenna values, without the diodes),
-did **not** sign off the top: `SIGNOFF PASS scp_channel` as in run 31, but
-`SIGNOFF FAIL enping_scp` on the antenna ratio of the trunk net
-`clknet_spine_partitions` (242.63 against 200), which the second ECO round
-had left without wire while reporting no net over the ratio; flat hold
-also missed by 0.005 ns at four top output ports at the fast corner. The
-partition antenna check then found one gate over the ratio, against three.
-The input diodes were tried only on a copy of run 31's build (trial 32t):
-there the partition antenna check passed, with no gate inside a partition
-over the ratio, but the top met the same ECO fault on two trunk nets. So
-the flow of the current commit has no signed-off top; release 1.3 is the build to hand over. The run 32 record
-gives the figures and the cause, and `signoff/pending` lists each item.
+Since release 1.3 the resampler's pipeline holds one carry-save pair of
+the sum of all four taps instead of one pair per tap, with every output the
+same bit for bit, to bring the partition under its utilization target
+(commit `8489c12`). The flow gives each partition pin the antenna values of
+the cells on its net, puts an antenna diode on each partition signal input,
+starts an ECO round again where its antenna repair leaves a net without
+wire, with diodes at that net's gates, and repairs the partition in two ECO
+rounds like the top. Run 33 lays this out: `make signoff` from a clean
+checkout of commit `838fd7e`, continued at commit `51358e8` on the same
+build folder from the partition's second ECO round. Its partition gave `SIGNOFF PASS scp_channel` (setup +0.201 ns, hold +0.035 ns)
+and 52.96% utilization by the project's check, which leaves out fill and
+antenna diodes (53.02% with the 133 diodes counted). When this README was
+written, run 33's top was still being built, so no layout after release
+1.3 has been signed off at both levels. Release 1.3, commit `52e841f`, is
+the last finished layout and the build to hand over. The run 33 record
+gives the figures.
 
 Release 1.3 is the first release of the RTL with four-tap resamplers, as
 the requirements ask, a sweep-end release that serves each sweep on its own,
@@ -67,13 +67,13 @@ measured figure and the run that gave it. Run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, partition | 7.14 ns | sign-off setup +0.100 ns, hold +0.045 ns (`SIGNOFF PASS scp_channel`, release 1.3); release 1.2: +0.113 and +0.028 ns (run 19) | run 31 |
+| clk_core period, partition | 7.14 ns | sign-off setup +0.201 ns, hold +0.035 ns (`SIGNOFF PASS scp_channel`, not a release); release 1.3: +0.100 and +0.045 ns (run 31) | run 33 |
 | clk_core period, top | 7.14 ns | sign-off setup +0.173 ns, hold +0.044 ns (`SIGNOFF PASS enping_scp`, release 1.3); release 1.2: setup +0.132 ns, hold +0.049 ns (run 19) | run 31 |
 | Sustained throughput per channel | 140 MS/s | 140.06 MS/s | bench `+test=workload`, run 31 |
-| Partition utilization | 53% | 53.79% routed (not met, four-tap resamplers in the fixed outline); release 1.2: 52.77% (run 19) | run 31 |
+| Partition utilization | 53% | 52.96% at the final placement by the project's check, which leaves out fill and antenna diodes (53.02% with the 133 diodes), not a release; release 1.3: 53.79% (not met, run 31) | run 33 |
 | Channels between partitions | at most 30 um | 20 um | run 19 |
 | Band between the partition SRAMs | no overflow | 62.7% of the free sites in the final database, fill excluded, and 58.0% of the band's area (44.8% placed in run 06). No global-route overflow at either level, from a rerun of the global router on the route stage's databases | run 19 |
-| Resampler | 4 taps | 4 taps (`INTERP_TAPS`), 6,069 cells a resampler; the model's own tap count fails the bench on any other | run 24 |
+| Resampler | 4 taps | 4 taps (`INTERP_TAPS`), 5,506 cells a resampler; the model's own tap count fails the bench on any other | run 33 |
 | Correction latency | 48 cycles | at most 46, checked by an RTL assertion in every bench run | bench, run 19 |
 | Clock skew over all clk_core registers, flat | 0.6 ns | 0.484 ns at the slow corner, 0.358 typical, 0.288 fast | run 31 |
 | Insertion at the top | 5.1 ns | 2.712 ns flat at the slow corner | run 31 |
@@ -90,7 +90,7 @@ measured figure and the run that gave it. Run records are in `runs/`.
 | Scan | full scan, chains by clock | 810, 811, 810, 811 in each partition, top 848, 849, 848, 849 (clk_core) and 32 (clk_laser); shift simulation passes on every chain | run 18 |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels, with seven reasoned exclusions at each | run 18 |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20, partition 29 of 30 and 19 of 20; every survivor has a reason in doc/verification.rst | run 19 |
-| Partition size | about 17,000 cells | 27,567 synthesized, 34,231 placed after the ECO (four taps) | runs 28, 29 |
+| Partition size | about 17,000 cells | 26,918 synthesized, 33,714 placed after the ECO (four taps) | run 33 |
 | Top size | about 14,000 cells | 31,766 synthesized, 40,099 placed after the ECO (four taps) | runs 29, 31 |
 
 The IR drop figures take the block's own supply pins as ideal sources. The
