@@ -118,3 +118,55 @@ last trunk pass   57 pins straightened on 21 nets;
   out fill and, as it did at release 1.3, the antenna diodes: 133 of them,
   724 um2, of which 111 at the signal inputs (commit ``eb93e93``). Counted
   with them the figure would be 53.02%.
+* ``signoff run signoff/scp_channel.toml --release`` on the same build,
+  with its own output folder: ``SIGNOFF PASS scp_channel: 30 passed``.
+* ``make signoff``'s ``--record`` wrote the partition's figures into the
+  run's ``runs/signoff.csv`` (cell area 500,992 um2, setup +0.200881 ns,
+  hold +0.034673 ns, 27,002 timed endpoints, 26,927 synthesized cells,
+  34.31 mW, 1.2981 m of wire). They are not committed: the file keeps
+  release 1.3's figures until a layout finishes at both levels.
+
+The top
+=======
+
+The top began at 04:55 on the partition's views of the second round.
+
+================= ========================================================
+top stage         result
+================= ========================================================
+global route      38,638 cells, 545,053 um2; setup -0.221 ns after repair
+first ECO round,  stopped after antenna round 1: three trunk nets without
+first start       wire (``clknet_tap_registers_gates_0_0_2``,
+                  ``clknet_tap_registers_gates_0_0_1`` and
+                  ``clknet_tap_registers_gates_2_0_2``)
+first ECO round,  20 antenna diodes at the gates of the three listed nets;
+second start      no net without wire after its detailed route, 0 nets over
+                  the antenna ratio; setup +0.146 ns, hold +0.016 ns
+                  (+0.040 ns with the fast corner's derates), 38,717 cells,
+                  546,405 um2
+================= ========================================================
+
+Run 33 was stopped at 07:08, in the trunk pass after the top's first ECO
+round, so that this record could be written and committed in the time
+left. The rest of the top (that pass, its extraction, the second ECO round,
+the last trunk pass, the GDS), the top's sign-off, its reset runs and the
+project's own checks did not run on this layout. The build folder holds
+every finished stage, and ``make signoff`` at commit ``51358e8`` or later
+goes on from the first stage whose inputs changed.
+
+Open after this run
+===================
+
+* The top of this layout: not finished, not signed off. Release 1.3 (commit
+  ``52e841f``) stays the last layout signed off at both levels.
+* The project's utilization check has not run inside ``make signoff`` on
+  this layout, only by hand on the partition's final database (52.96%).
+  It leaves out the antenna diodes, as it did at release 1.3; with the 133
+  diodes the partition would be at 53.02%.
+* The partition antenna check, the trunk rule, flat timing and the clock
+  tree check did not run on this layout.
+* The gate diodes of a restarted ECO round count as loads on a clock net: in
+  the partition's second round the two tap buffers that carry them were
+  split for fanout (10 and 14 sinks).
+* The ECO's restart costs a whole round: about 14 minutes in the partition
+  and about 25 at the top in this run.

@@ -43,9 +43,12 @@ rounds like the top. Run 33 lays this out: `make signoff` from a clean
 checkout of commit `838fd7e`, continued at commit `51358e8` on the same
 build folder from the partition's second ECO round. Its partition gave `SIGNOFF PASS scp_channel` (setup +0.201 ns, hold +0.035 ns)
 and 52.96% utilization by the project's check, which leaves out fill and
-antenna diodes (53.02% with the 133 diodes counted). When this README was
-written, run 33's top was still being built, so no layout after release
-1.3 has been signed off at both levels. Release 1.3, commit `52e841f`, is
+antenna diodes (53.02% with the 133 diodes counted), and `signoff run
+--release` passed on it. Run 33 was stopped after the top's first ECO round
+(setup +0.146 ns, hold +0.040 ns, no net over the antenna ratio after the
+round started again for three trunk nets), before the top's second round
+and sign-off, so no layout after release 1.3 has been signed off at both
+levels. Release 1.3, commit `52e841f`, is
 the last finished layout and the build to hand over. The run 33 record
 gives the figures.
 
