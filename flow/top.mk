@@ -165,18 +165,44 @@ $(CLOCK_FLAT)/arrivals.txt: $(STAMPS)/clock-flat-enping_scp.sha
 # the fast corner.
 $(eval $(call content_stamp,eco2-enping_scp,$(TOP)/eco_first.odb $(TOP)/eco_first.spef $(CLOCK_FLAT)/arrivals.txt flow/lib/eco.tcl \
   flow/lib/gate_skew.tcl flow/lib/clock_trim.tcl flow/lib/clock_share.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/repair.tcl \
-  $(TRUNK_ROUTE) $(TOP_SETUP)))
+  $(TRUNK_ROUTE) flow/lib/extract.tcl $(TOP_SETUP)))
 
-$(TOP)/final.odb: $(STAMPS)/eco2-enping_scp.sha
+$(TOP)/eco_second.odb: $(STAMPS)/eco2-enping_scp.sha
 	$(call eco_stage,$(TOP)/logs/eco2.log,\
 	  $(TOP_ENV) STAGE_DIR=$(TOP)/eco2 ROUTED_DB=$(TOP)/eco_first.odb ROUTED_SPEF=$(TOP)/eco_first.spef \
 	  CLOCK_TABLE=$(CLOCK_FLAT)/arrivals.txt $(OPENROAD) -no_init -exit flow/lib/eco.tcl,$(TOP)/eco2)
 	@cat $(TOP)/eco2/eco.rpt
-	$(call trunk_pass,$(TOP)/logs/eco2_trunk.log,$(TOP_ENV) TRUNK_LAST=1,$(TOP)/eco2_trunk,$(TOP)/eco2/final.odb)
+	$(call trunk_pass,$(TOP)/logs/eco2_trunk.log,$(TOP_ENV),$(TOP)/eco2_trunk,$(TOP)/eco2/final.odb)
 	@grep -E 'trunk access|Number of violations' $(TOP)/logs/eco2_trunk.log | tail -8
-	@cp $(TOP)/eco2_trunk/final.def $(TOP)/final.def
-	@cp $(TOP)/eco2_trunk/final.v $(TOP)/final.v
+	$(call run_stage,$(TOP)/logs/eco2_extract.log,\
+	  $(TOP_ENV) STAGE_DIR=$(TOP)/eco2_extract FINAL_DB=$(TOP)/eco2_trunk/routed.odb \
+	  $(OPENROAD) -no_init -exit flow/lib/extract.tcl)
+	@cat $(TOP)/eco2_extract/routed.rpt
+	@cp $(TOP)/eco2_extract/final.spef $(TOP)/eco_second.spef
 	@cp $(TOP)/eco2_trunk/routed.odb $@
+
+$(TOP)/eco_second.spef: $(TOP)/eco_second.odb ;
+
+# A third round on the second round's own extraction, with the clock
+# arrivals held as the second round left them (ECO_CLOCK_HELD, this level's
+# eco.tcl). The second round is the first with flat arrivals, so it trims
+# the clock window, and it times the window buffers' new nets and its own
+# repair buffers' nets without wire. The third round repairs hold,
+# capacitance and slew with every net on extracted wire.
+$(eval $(call content_stamp,eco3-enping_scp,$(TOP)/eco_second.odb $(TOP)/eco_second.spef flow/lib/eco.tcl \
+  flow/lib/gate_skew.tcl flow/lib/clock_trim.tcl flow/lib/clock_share.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/repair.tcl \
+  $(TRUNK_ROUTE) $(TOP_SETUP)))
+
+$(TOP)/final.odb: $(STAMPS)/eco3-enping_scp.sha
+	$(call eco_stage,$(TOP)/logs/eco3.log,\
+	  $(TOP_ENV) STAGE_DIR=$(TOP)/eco3 ROUTED_DB=$(TOP)/eco_second.odb ROUTED_SPEF=$(TOP)/eco_second.spef \
+	  ECO_CLOCK_HELD=1 $(OPENROAD) -no_init -exit flow/lib/eco.tcl,$(TOP)/eco3)
+	@cat $(TOP)/eco3/eco.rpt
+	$(call trunk_pass,$(TOP)/logs/eco3_trunk.log,$(TOP_ENV) TRUNK_LAST=1,$(TOP)/eco3_trunk,$(TOP)/eco3/final.odb)
+	@grep -E 'trunk access|Number of violations' $(TOP)/logs/eco3_trunk.log | tail -8
+	@cp $(TOP)/eco3_trunk/final.def $(TOP)/final.def
+	@cp $(TOP)/eco3_trunk/final.v $(TOP)/final.v
+	@cp $(TOP)/eco3_trunk/routed.odb $@
 
 $(eval $(call content_stamp,gds-enping_scp,$(TOP)/final.odb $(CHANNEL)/final.gds $(CHANNEL_LEF) scripts/stream_gds.py))
 
@@ -206,11 +232,12 @@ routed-image-enping_scp: $(TOP)/reports/routed.png
 
 .PHONY: routed-image-enping_scp
 .PHONY: floorplan-enping_scp place-enping_scp image-enping_scp clock-enping_scp \
-        groute-enping_scp route-enping_scp eco-first-enping_scp eco-enping_scp gds-enping_scp \
+        groute-enping_scp route-enping_scp eco-first-enping_scp eco-second-enping_scp eco-enping_scp gds-enping_scp \
         extract-enping_scp
 groute-enping_scp: $(TOP)/groute.odb
 route-enping_scp: $(TOP)/routed.odb
 eco-first-enping_scp: $(TOP)/eco_first.odb
+eco-second-enping_scp: $(TOP)/eco_second.odb
 eco-enping_scp: $(TOP)/final.odb
 gds-enping_scp: $(TOP)/final.gds
 extract-enping_scp: $(TOP)/final.spef

@@ -21,3 +21,14 @@ proc flow_sdc_additions {mode} {
   set_output_delay {*}$::core_clock -min -0.05 [get_ports status_*]
 }
 flow_sdc_additions $::flow_mode
+
+# The third round (ECO_CLOCK_HELD=1) repairs on the second round's own
+# extraction and leaves the clock arrivals that the second round's clock
+# window set: it balances no partition clock pins and trims no window. The
+# clock delay ahead of late gate enables and the clock fanout and slew
+# repairs run in every round, and act only where a gate's enable or a clock
+# net is short of its target.
+if {[info exists ::env(ECO_CLOCK_HELD)] && $::env(ECO_CLOCK_HELD) eq "1"} {
+  unset -nocomplain ::partition_pin_balance ::clock_window
+  puts "eco: clock arrivals held: no partition clock pin balance and no clock window in this round"
+}

@@ -5,8 +5,8 @@
 """Tables by cause and by net of the groups that the trunk pass left.
 
 Reads the "trunk access: left" lines of the trunk stages' logs, for
-example build/scp_channel/logs/eco_trunk.log and
-build/enping_scp/logs/eco2_trunk.log, and prints them as reStructuredText.
+example build/scp_channel/logs/eco2_trunk.log and
+build/enping_scp/logs/eco3_trunk.log, and prints them as reStructuredText.
 A log without the pass's summary line fails, so that a stage that did not
 run is never read as one that left nothing.
 """

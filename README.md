@@ -170,10 +170,14 @@ whose metal touches another net's is routed again too. The trunk pass then runs 
 trunk nets it restores are over the ratio; where its router stops on a pin
 without access point (DRT-1231) the stage's input goes on without the pass,
 and the log says so. The GDS, the extraction and the
-partition's views are written from the stage's database. The stage runs twice at
-both levels, the second round on the first round's own extraction, so that
-the nets that the first round created are repaired on extracted parasitics
-(`make eco-first-enping_scp` stops after the top's first round). At the top, setup
+partition's views are written from the stage's database. The stage runs twice in
+the partition and three times at the top, each round after the first on the
+round before's own extraction, so that the nets that a round created are
+repaired on extracted parasitics. At the top the second round trims the
+clock window on flat arrivals, and the third holds the clock arrivals as
+the second left them and repairs hold, capacitance and slew on its
+extraction (`make eco-first-enping_scp` and `make eco-second-enping_scp`
+stop after the top's first and second rounds). At the top, setup
 repair is also followed by the removal of series runs of four or more
 rebuffer cells (`flow/enping_scp/repair.tcl`), and its hold repair asks
 0.05 ns more hold of the `status_*` outputs than the SDC does, for the
