@@ -186,6 +186,10 @@ signoff-layout-bad:
 	  CHANNEL_DB=$(LAYOUT_BAD)/bad_channel.odb TOP_DB=$(LAYOUT_BAD)/bad_top.odb \
 	  $(LAYOUT_TCL) scripts/signoff/utilization.tcl,\
 	  'partition utilization 60.00 % is over 53 %' 'and u_channel0 is 31.00 um wide')
+	$(call layout_bad,utilization,diodes,\
+	  CHANNEL_DB=$(LAYOUT_BAD)/bad_channel_diodes.odb TOP_DB=$(BAD_TOP_SOURCE) \
+	  $(LAYOUT_TCL) scripts/signoff/utilization.tcl,\
+	  'partition utilization 53.3[0-9] % is over 53 %' 'antenna diodes .* counted')
 	$(call layout_bad,utilization,missing,\
 	  CHANNEL_DB=$(LAYOUT_BAD)/none.odb TOP_DB=$(LAYOUT_BAD)/none.odb $(LAYOUT_TCL) scripts/signoff/utilization.tcl,\
 	  'none.odb is missing')

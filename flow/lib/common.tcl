@@ -244,6 +244,9 @@ proc flow_timing_summary {tag} {
   return $line
 }
 
+# Utilization as specification section 9.1 counts it: standard cells,
+# antenna diodes included, and macros over the core area, with fill, decap
+# and spacer cells left out
 proc flow_design_summary {tag} {
   set block [flow_block]
   set core [$block getCoreArea]
@@ -256,7 +259,7 @@ proc flow_design_summary {tag} {
     set area [expr {[flow_um [$master getWidth]] * [flow_um [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL} && ![string match sg13g2_fill_* [$master getName]] \
+    } elseif {[$master getType] ne "CORE_SPACER" && ![string match sg13g2_fill_* [$master getName]] \
                  && ![string match sg13g2_decap_* [$master getName]]} {
       incr cells
       set cell_area [expr {$cell_area + $area}]

@@ -42,6 +42,40 @@ odb::write_db $db $out_dir/bad_channel.odb
 puts "bad_inputs: bad_channel.odb with a core of [expr {double([$core dx]) * $height / [$block getDbUnitsPerMicron] ** 2}] um2"
 
 # ----------------------------------------------------------------------------
+# Partition over its utilization by its antenna diodes alone
+# ----------------------------------------------------------------------------
+# The core keeps its width and loses height until cells and macros without
+# antenna diodes fill 52.90% of it. Antenna diodes of 0.40% of that core
+# are then placed at its lower left corner, which brings it to 53.30%.
+set db [load $::env(CHANNEL_SOURCE_DB)]
+set block [[$db getChip] getBlock]
+set diode [$db findMaster sg13g2_antennanp]
+if {$diode eq "NULL"} {
+  error "the kit has no sg13g2_antennanp"
+}
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
+  if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} continue
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set core [$block getCoreArea]
+set height [expr {round($used / 0.5290 / [$core dx])}]
+set shrunk [odb::Rect]
+$shrunk init [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $height}]
+$block setCoreArea $shrunk
+set diode_area [expr {double([$diode getWidth]) * [$diode getHeight]}]
+set diodes [expr {int(ceil(0.0040 * [$core dx] * $height / $diode_area))}]
+for {set i 0} {$i < $diodes} {incr i} {
+  set inst [odb::dbInst_create $block $diode "bad_diode_$i"]
+  $inst setLocation [$core xMin] [$core yMin]
+  $inst setPlacementStatus PLACED
+}
+odb::write_db $db $out_dir/bad_channel_diodes.odb
+puts "bad_inputs: bad_channel_diodes.odb with $diodes antenna diodes in a core of [expr {double([$core dx]) * $height / [$block getDbUnitsPerMicron] ** 2}] um2"
+
+# ----------------------------------------------------------------------------
 # Top with a wide channel
 # ----------------------------------------------------------------------------
 # u_channel0 moves north until it stands 31 um above u_channel1.

@@ -63,9 +63,9 @@ proc um {block value} {
 # ----------------------------------------------------------------------------
 # Partition utilization
 # ----------------------------------------------------------------------------
-# Counted as the flow's design summary counts it: every standard cell and
-# macro by its master's area, with fill, decap, spacer and antenna-diode
-# cells left out.
+# Counted as specification section 9.1 counts it, and as the flow's design
+# summary does: every standard cell, antenna diodes included, and every
+# macro by its master's area, with fill, decap and spacer cells left out.
 proc check_partition {} {
   set block [open_block CHANNEL_DB]
   note "partition $::env(CHANNEL_DB) ([$block getName])"
@@ -103,13 +103,13 @@ proc check_partition {} {
     }
   }
 
-  set utilization [expr {100.0 * ($area(cell) + $area(macro)) / $core_area}]
+  set utilization [expr {100.0 * ($area(cell) + $area(antenna) + $area(macro)) / $core_area}]
   note [format "  %-16s %9.0f um2  (%.2f x %.2f um)" "core" $core_area \
       [um $block [$core dx]] [um $block [$core dy]]]
-  foreach {kind label} {cell "standard cells" macro "macros"} {
+  foreach {kind label} {cell "standard cells" antenna "antenna diodes" macro "macros"} {
     note [format "  %-16s %9.0f um2  %6d instances  counted" $label $area($kind) $count($kind)]
   }
-  foreach {kind label} {fill "fill" decap "decap" spacer "spacer" antenna "antenna diodes"} {
+  foreach {kind label} {fill "fill" decap "decap" spacer "spacer"} {
     note [format "  %-16s %9.0f um2  %6d instances  left out" $label $area($kind) $count($kind)]
   }
   note [format "  %-16s %9.2f %%    limit %.0f %%" "utilization" $utilization $::utilization_limit]
