@@ -152,7 +152,7 @@ $(CHANNEL)/floorplan.odb: $(STAMPS)/floorplan-scp_channel.sha
 	@cp $(CHANNEL)/floorplan/floorplan.odb $@
 	@cat $(CHANNEL)/floorplan/floorplan.rpt
 
-$(eval $(call content_stamp,global-scp_channel,$(CHANNEL)/floorplan.odb flow/lib/global_place.tcl $(CHANNEL_SETUP)))
+$(eval $(call content_stamp,global-scp_channel,$(CHANNEL)/floorplan.odb flow/lib/global_place.tcl flow/lib/tie_share.tcl $(CHANNEL_SETUP)))
 
 $(CHANNEL)/global.odb: $(STAMPS)/global-scp_channel.sha
 	$(call run_stage,$(CHANNEL)/logs/global_place.log,\

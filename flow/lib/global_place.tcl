@@ -18,6 +18,11 @@ source flow/lib/scan.tcl
 file mkdir [file dirname $stage_dir]/scan
 scan_stitch $scan_plan $scan_lane [file dirname $stage_dir]/scan/chains.txt
 
+# Constant pins share tie cells near them
+source flow/lib/tie_share.tcl
+tie_share sg13g2_tiehi 8 40.0
+tie_share sg13g2_tielo 8 40.0
+
 # Cells added by repair get their supply pins
 global_connect
 flow_save global
