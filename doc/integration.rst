@@ -454,10 +454,12 @@ clock trunk rule    64.8 um of 41.4 mm of trunk wire in the partition and 118.3 
                     73.6 um), off Metal4 and Metal5 and none below the trunk width: wire
                     below Metal4 joined to a pin's via stack where no stack and path fit,
                     and wire laid by an ECO round (run 31 record).
-utilization         Partition utilization 53.79% against the specification's 53%, with
-                    four-tap resamplers in the fixed outline (run 31). The resampler
-                    with one carry-save tree (commit ``8489c12``, after release 1.3)
-                    gives 52.96% in run 33, which is not a release.
+utilization         Partition utilization 53.79% as the specification's section 9.1
+                    counts it, against 53%, with four-tap resamplers in the fixed
+                    outline, in release 1.3 (run 31), the last finished layout. The
+                    resampler with one carry-save tree and tie cells shared by nearby
+                    constant pins (commits ``8489c12`` and ``2523666``) give 51.78% in
+                    run 35's partition, whose top has not finished: not a release.
 partition antenna   In the top's GDS three hold buffers at partition inputs are over the
                     antenna ratio of 200 by the kit's deck made stricter: ``u_channel3``
                     ``adc_data[0]`` 284.3, ``u_channel3`` ``cor_phase[12]`` 210.8 and

@@ -29,13 +29,14 @@ no full-adder cell (run 01), and full scan and hold repair add more (runs 06,
 07 and 11). The outlines in section 9 were sized on the two-tap design of
 run 14 (23,911 and 27,491 cells synthesized, 159,606 routed in all). With
 four taps, and a resampler whose first pipeline register holds one
-carry-save pair for the sum of all taps (section 3.2), the partition fills 52.96% of its fixed outline
-against its 53% target (run 33).
+carry-save pair for the sum of all taps (section 3.2), and with tie cells
+shared by nearby constant pins (section 9.1), the partition fills 51.78% of
+its fixed outline as section 9.1 counts it, against its 53% target (run 35).
 
 =============== ============ ================ =============== ==========
 level           planned      synthesized      routed          run
 =============== ============ ================ =============== ==========
-``scp_channel`` 17,000       26,918           33,714          33
+``scp_channel`` 17,000       26,918           31,781          35
 ``enping_scp``  14,000       31,766           39,614          24
 whole design    82,000                        176,554         24
 =============== ============ ================ =============== ==========
@@ -590,7 +591,17 @@ against the east edge, in data-flow order. A placement fence keeps these
 units at least 150 um east of the SRAMs' halo during global placement.
 
 Utilization is counted as standard-cell and macro area over core area at the
-final placement, fill excluded. The target is 53%.
+final placement, fill excluded. The target is 53%. Antenna diodes are
+standard cells and count; fill is the only exclusion.
+
+A flip-flop without reset holds its reset pin high through a tie cell, and
+constant inputs of other cells are tied the same way. After global
+placement the partition's constant pins of one kind share a tie cell: the
+pins are grouped by a 40 um grid and in runs of at most eight along x, the
+kit's default maximum fanout, and each group's tie cell stands at its pins'
+mean place. In run 35 this leaves 446 ``sg13g2_tiehi`` and 58
+``sg13g2_tielo`` cells for 2,445 pins, 3,658 um2 where one tie cell a pin
+took 17,745 um2.
 
 The partition's pins are placed as follows. Signal pins are 0.2 um wide on
 Metal3. The clock pin is 0.4 um wide on Metal5, the trunk's layer at the

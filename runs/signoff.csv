@@ -15,16 +15,16 @@ enping_scp,synth_cells,31766
 enping_scp,timed_endpoints,34394
 enping_scp,wire_length_um,1.86713e+06
 scp_channel,bench_channel_msps,140.056
-scp_channel,cell_area_um2,511098
+scp_channel,cell_area_um2,484788
 scp_channel,core_area_um2,1.30809e+06
 scp_channel,die_area_um2,1.3328e+06
 scp_channel,excepted_endpoints,384
 scp_channel,exceptions,4
-scp_channel,hold_slack_ns,0.044778
+scp_channel,hold_slack_ns,0.0506
 scp_channel,multicycles,3
 scp_channel,period_ns,7.14
-scp_channel,power_mw,35.5294
-scp_channel,setup_slack_ns,0.100094
-scp_channel,synth_cells,27567
-scp_channel,timed_endpoints,28394
-scp_channel,wire_length_um,1.33229e+06
+scp_channel,power_mw,34.1143
+scp_channel,setup_slack_ns,0.143367
+scp_channel,synth_cells,26927
+scp_channel,timed_endpoints,27002
+scp_channel,wire_length_um,1.32685e+06
