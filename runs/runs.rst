@@ -127,6 +127,12 @@ run level                      stage reached  WNS ns  TNS ns  hold ns overflow  
 33  scp_channel, one tree      ECO, round 1   -0.052  -0.05   -0.031  --         0     498,417
 33  scp_channel, one tree      ECO, round 2   +0.175  0.00    +0.038  --         0     500,268
 33  scp_channel, one tree      sign-off       +0.201  --      +0.035  --         0     500,990
+35  scp_channel, shared ties   clock tree     -0.007  -0.01   -0.032  --         --    480,121
+35  scp_channel, shared ties   global route   -0.124  -0.49   +0.007  0          --    483,142
+35  scp_channel, shared ties   ECO, round 1   -0.004  -0.00   +0.051  --         0     484,699
+35  scp_channel, shared ties   ECO, round 2   +0.122  0.00    +0.051  --         0     484,788
+35  scp_channel, shared ties   sign-off       +0.143  --      +0.051  --         0     484,790
+35  enping_scp, three rounds   global route   -0.178  -2.30   +0.029  0          --    550,170
 === ========================== ============== ======= ======= ======= ========== ===== =============
 
 Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
@@ -141,9 +147,13 @@ Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
 ``18_worst_paths.rst``, ``19_clean_signoff.rst``, ``19_worst_paths.rst``,
 ``20_clock_plan.rst``, ``21_planned_trees.rst``, ``22_four_taps.rst``,
 ``25_closure.rst``, ``29_eco_restart.rst``, ``31_last_pass_antenna.rst``,
-``32_antenna_values.rst`` and ``33_one_tree_resampler.rst``. Run 33 lays out
-the resampler's single carry-save tree; its partition signs off at 52.96%
-utilization (run 33 record). Run 32 gives the partition's abstract antenna
+``32_antenna_values.rst``, ``33_one_tree_resampler.rst`` and
+``35_shared_ties.rst``. Run 35 lays out the shared tie cells with the
+top's third ECO round; its partition signs off at 51.78% utilization as
+the specification's section 9.1 counts it (run 35 record). Run 33 lays out
+the resampler's single carry-save tree; its partition signs off at 53.02%
+as section 9.1 counts it, 52.96% by the project's check of that time,
+which left out the antenna diodes (run 33 record). Run 32 gives the partition's abstract antenna
 values on its pins; its top failed sign-off on the antenna ratio of a trunk
 net that the second ECO round left without wire (run 32 record).
 Run 31 is the clean run of release 1.3: the last trunk pass gives a trunk
@@ -186,8 +196,8 @@ enables), and the top's global route stopped with seven overflowed cells. The pi
 cells and nets of run 21's clock stages (trunk nets red, leaf nets grey,
 gates blue, delay cells orange), drawn by
 ``scripts/analysis/clock_picture.tcl`` and converted with ``convert
--density 72 -resize 1200x -colors 64``. ``scp_channel_routed.png``
-and ``enping_scp_routed.png`` are from run 31, made by
+-density 72 -resize 1200x -colors 64``. ``scp_channel_routed.png`` is
+from run 35 and ``enping_scp_routed.png`` from run 31, made by
 ``flow/lib/image.tcl`` on each level's final database (as ``make
 routed-image-scp_channel routed-image-enping_scp`` runs it) and reduced to
 1,200 pixels and 64 colours with ``convert -resize 1200x -colors 64``. The placement at 2,380 x 560 um in run 07 uses

@@ -24,8 +24,8 @@ each stands in `signoff/pending` with its figure:
 * the clock trunk rule: 64.8 um of the partition's 41.4 mm of trunk and
   118.3 um of the top's 43.4 mm are off Metal4 and Metal5 in the final
   databases, none of it below the trunk width;
-* partition utilization: 53.79% against 53%, with the four-tap resamplers
-  in the fixed outline;
+* partition utilization: 53.79% against 53% as the specification's section
+  9.1 counts it, with the four-tap resamplers in the fixed outline;
 * the antenna ratio of the gates inside the partitions in the top's GDS
   (`make signoff-partition-antenna`, added after release 1.3 and run on run
   31's build): three hold buffers at partition inputs, reached by long
@@ -34,23 +34,34 @@ each stands in `signoff/pending` with its figure:
 
 Since release 1.3 the resampler's pipeline holds one carry-save pair of
 the sum of all four taps instead of one pair per tap, with every output the
-same bit for bit, to bring the partition under its utilization target
-(commit `8489c12`). The flow gives each partition pin the antenna values of
-the cells on its net, puts an antenna diode on each partition signal input,
-starts an ECO round again where its antenna repair leaves a net without
-wire, with diodes at that net's gates, and repairs the partition in two ECO
-rounds like the top. Run 33 lays this out: `make signoff` from a clean
-checkout of commit `838fd7e`, continued at commit `51358e8` on the same
-build folder from the partition's second ECO round. Its partition gave `SIGNOFF PASS scp_channel` (setup +0.201 ns, hold +0.035 ns)
-and 52.96% utilization by the project's check, which leaves out fill and
-antenna diodes (53.02% with the 133 diodes counted), and `signoff run
---release` passed on it. Run 33 was stopped after the top's first ECO round
-(setup +0.146 ns, hold +0.040 ns, no net over the antenna ratio after the
-round started again for three trunk nets), before the top's second round
-and sign-off, so no layout after release 1.3 has been signed off at both
-levels. Release 1.3, commit `52e841f`, is
-the last finished layout and the build to hand over. The run 33 record
-gives the figures.
+same bit for bit (commit `8489c12`), and the partition's constant pins
+share tie cells, at most eight pins within a 40 um grid square to a tie
+cell (commit `2523666`), both to bring the partition under its
+utilization target. The project's utilization check and the flow's design
+summary count the antenna diodes, as the specification's section 9.1 does.
+The flow gives each partition pin the antenna values of the cells on its
+net, puts an antenna diode on each partition signal input, starts an ECO
+round again where its antenna repair leaves a net without wire, with diodes
+at that net's gates, and repairs the partition in two ECO rounds and the
+top in three, the third on the second round's extraction with the clock
+arrivals held.
+
+Run 35 lays this out: `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit `2523666` with an empty build folder. Its partition gave
+`SIGNOFF PASS scp_channel` (setup +0.143 ns, hold +0.051 ns), and
+`signoff run --release` passed on it (30 checks); it holds 51.78%
+utilization as section 9.1 counts it (the project's check on the
+partition's final database) and 47.9 um of its
+41.4 mm of trunk off the rule in its final database. Run 35 was stopped
+in the top's second ECO round, so the top has not finished and no layout after
+release 1.3 has been signed off at both levels. The top's sign-off items
+that failed at commit `2fb528a` (hold at the fast corner, the capacitance
+at one SRAM output pin, and the recorded figures) have not been measured
+on the three-round top, and stand in `signoff/pending` with their figures
+from that commit. `runs/signoff.csv` holds the partition's figures of
+run 35, written by its `--record`, and the top's of release 1.3 (run 31).
+Release 1.3, commit `52e841f`, is the last finished layout and the build
+to hand over. The run 35 record gives the figures.
 
 Release 1.3 is the first release of the RTL with four-tap resamplers, as
 the requirements ask, a sweep-end release that serves each sweep on its own,
@@ -70,10 +81,10 @@ measured figure and the run that gave it. Run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, partition | 7.14 ns | sign-off setup +0.201 ns, hold +0.035 ns (`SIGNOFF PASS scp_channel`, not a release); release 1.3: +0.100 and +0.045 ns (run 31) | run 33 |
+| clk_core period, partition | 7.14 ns | sign-off setup +0.143 ns, hold +0.051 ns (`SIGNOFF PASS scp_channel`, not a release); release 1.3: +0.100 and +0.045 ns (run 31) | run 35 |
 | clk_core period, top | 7.14 ns | sign-off setup +0.173 ns, hold +0.044 ns (`SIGNOFF PASS enping_scp`, release 1.3); release 1.2: setup +0.132 ns, hold +0.049 ns (run 19) | run 31 |
 | Sustained throughput per channel | 140 MS/s | 140.06 MS/s | bench `+test=workload`, run 31 |
-| Partition utilization | 53% | 52.96% at the final placement by the project's check, which leaves out fill and antenna diodes (53.02% with the 133 diodes), not a release; release 1.3: 53.79% (not met, run 31) | run 33 |
+| Partition utilization | 53% | 51.78% at the final placement as specification 9.1 counts it (standard cells with the 135 antenna diodes, and the SRAMs, over the core), not a release; release 1.3: 53.79% (not met, run 31) | run 35 |
 | Channels between partitions | at most 30 um | 20 um | run 19 |
 | Band between the partition SRAMs | no overflow | 62.7% of the free sites in the final database, fill excluded, and 58.0% of the band's area (44.8% placed in run 06). No global-route overflow at either level, from a rerun of the global router on the route stage's databases | run 19 |
 | Resampler | 4 taps | 4 taps (`INTERP_TAPS`), 5,506 cells a resampler; the model's own tap count fails the bench on any other | run 33 |
@@ -85,7 +96,7 @@ measured figure and the run that gave it. Run records are in `runs/`.
 | Four-state reset simulation | no unknown control output | passes on the final netlists | run 31 |
 | Clock pin slew at the typical corner | 150 ps | 57.8 ps (partition), 146.6 ps (top) at sign-off | run 31 |
 | Clock-tree pin slew | 0.4 ns | 0.275 ns flat at the slow corner | run 31 |
-| Clock trunk rule | all trunk length | 64.8 um of 41.4 mm in the partition's final database and 118.3 um of 43.4 mm in the top's, off Metal4 and Metal5, none below the trunk width (not met) | run 31 |
+| Clock trunk rule | all trunk length | 64.8 um of 41.4 mm in the partition's final database and 118.3 um of 43.4 mm in the top's, off Metal4 and Metal5, none below the trunk width (not met, release 1.3); run 35's partition, not a release: 47.9 um of 41.4 mm on 12 nets, all at pins' via stacks | run 31, run 35 |
 | Static IR drop, partition | 2% of 1.08 V | 0.063% (0.75 mV) VDD, 0.044% VSS, ideal supplies on its 144 VSS and 141 VDD TopMetal1 pin shapes | run 31 |
 | Static IR drop, top | 1% of 1.08 V | 0.083% (0.99 mV) VSS, 0.062% VDD, ideal supplies on its 96 VSS and 93 VDD TopMetal2 pin shapes | run 31 |
 | DRC and LVS | clean | both levels clean, the top with the partition as a black box that passed its own | run 31 |
@@ -93,7 +104,7 @@ measured figure and the run that gave it. Run records are in `runs/`.
 | Scan | full scan, chains by clock | 810, 811, 810, 811 in each partition, top 848, 849, 848, 849 (clk_core) and 32 (clk_laser); shift simulation passes on every chain | run 18 |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels, with seven reasoned exclusions at each | run 18 |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20, partition 29 of 30 and 19 of 20; every survivor has a reason in doc/verification.rst | run 19 |
-| Partition size | about 17,000 cells | 26,918 synthesized, 33,714 placed after the ECO (four taps) | run 33 |
+| Partition size | about 17,000 cells | 26,918 synthesized, 31,781 placed after the ECO (four taps) | run 35 |
 | Top size | about 14,000 cells | 31,766 synthesized, 40,099 placed after the ECO (four taps) | runs 29, 31 |
 
 The IR drop figures take the block's own supply pins as ideal sources. The
@@ -128,6 +139,10 @@ targets:
 | `make signoff-reset-start` | the six random-start reset runs of `reset_start_tb` on both levels' final netlists, as `make signoff` runs them |
 | `make bench-case CASE=end_release` | one run of the testbench `enping_scp_tb` on one case in Verilator, with the RTL's assertions on; the planted faults of the extra bench cases use it |
 | `make signoff-gate-offset` | the column gap between each clock gate and its root buffer on both levels' final databases, as `make signoff` runs it |
+
+After global placement the partition's constant pins share tie cells, at
+most eight pins of one kind in a 40 um grid square to a tie cell at their
+mean place (`flow/lib/tie_share.tcl`, the specification's section 9.1).
 
 Both levels build their clock trees by plan (`flow/lib/clock_plan.tcl`,
 the specification's section 10): spines, taps, fanout trees of at most
@@ -186,7 +201,8 @@ flat check's later mean clock arrival (`flow/enping_scp/eco.tcl`).
 The project's own checks, each with a target that runs it on a bad input and
 must see it fail, cover what the sign-off command does not measure: flat
 timing over both levels in every mode and corner, flat clock skew and
-insertion, clock-tree pin slew, partition utilization and channel widths, the
+insertion, clock-tree pin slew, partition utilization as the specification's
+section 9.1 counts it (antenna diodes included) and channel widths, the
 clock trunk rule in every routed database, the gap between each clock gate
 and its root buffer in both levels' final databases, TopMetal2 spacing, the
 antenna ratio of the gates inside the partitions in the top's GDS (which the
@@ -229,8 +245,8 @@ six random-start reset runs passed at both levels inside `make signoff`,
 every project check passed except the clock trunk rule and partition
 utilization, `signoff run signoff/LEVEL.toml --release` passed at both
 levels on the same build (31 and 32 checks), and `make handoff` wrote the
-views with their checksums. `runs/signoff.csv` holds run 31's figures,
-written by that run's `--record`.
+views with their checksums. Run 31's `--record` wrote its figures into
+`runs/signoff.csv`; the top's rows there are still run 31's.
 
 Changed since release 1.2:
 
