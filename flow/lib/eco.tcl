@@ -317,12 +317,25 @@ proc eco_split_clock_net {net} {
 set ::eco_moved {}
 set ::eco_split_count 0
 
-# A clock net can pass the kit's fanout limit of 8 once the antenna repair
-# has put diodes on it: in run 21 the top's register spine held eight taps
-# and a diode.
+# A clock net is split where its sinks pass the kit's fanout limit of 8.
+# Antenna diodes are not sinks: sign-off leaves them out of the fanout, as
+# they are not driven loads. Counted in, they split the top's register
+# spine twice in run 36, once in the second round and once in the third,
+# whose twin on the spine's delay-cell net, 760 um north, took that net to
+# 0.85 ns of slew against 0.8.
+proc eco_clock_sinks {net} {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+    incr sinks
+  }
+  return $sinks
+}
+
 set split 0
 foreach net [[flow_block] getNets] {
-  if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] <= 9} continue
+  if {[$net getSigType] ne "CLOCK" || [eco_clock_sinks $net] <= 8} continue
   if {[eco_split_clock_net $net] > 0} {
     incr split
   }

@@ -1768,6 +1768,78 @@ proc access_groups {items} {
 
 # Router patches stay only where a via with metal on their layer remains.
 # A patch left on a wire where its via went counts against the trunk rule.
+# Vias whose upper or lower metal meets nothing else of the net: no segment
+# through the via's point on that layer, no other via with metal on that
+# layer at the point and no pin shape of that layer around it. A pin that a
+# new stack reaches elsewhere keeps its old vias, since the pass keeps the
+# vias on pins, and its old stack ends in a bare Metal4 pad, below the
+# layer's minimum area (run 36: clknet_root_u_phase_estimator_cell_5759 at
+# the top, Min_Area on Metal4 in sign-off's routing and DRC checks). Such
+# vias go, one at a time from the first found, with the router patches
+# that they leave alone. Returns the pruned items and the number of vias
+# removed.
+proc access_dangling {items pins} {
+  set items [lsort -unique $items]
+  set removed 0
+  while {1} {
+    set segs [dict create]
+    set points [dict create]
+    foreach item $items {
+      switch [lindex $item 0] {
+        seg {
+          dict lappend segs [[lindex $item 1] getName] $item
+        }
+        via {
+          lassign $item kind via x y
+          foreach layer [list [$via getTopLayer] [$via getBottomLayer]] {
+            dict incr points "[$layer getName] $x $y"
+          }
+        }
+      }
+    }
+    set drop -1
+    set index 0
+    foreach item $items {
+      if {[lindex $item 0] eq "via"} {
+        lassign $item kind via x y
+        foreach layer [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]] {
+          if {[dict get $points "$layer $x $y"] > 1} continue
+          set meets 0
+          if {[dict exists $segs $layer]} {
+            foreach seg [dict get $segs $layer] {
+              if {[access_on_seg $seg $x $y]} {
+                set meets 1
+                break
+              }
+            }
+          }
+          if {!$meets} {
+            foreach pin $pins {
+              if {[lindex $pin 1] eq $layer && [access_inside [lindex $pin 2] $x $y]} {
+                set meets 1
+                break
+              }
+            }
+          }
+          if {!$meets} {
+            set drop $index
+            break
+          }
+        }
+        if {$drop >= 0} break
+      }
+      incr index
+    }
+    if {$drop < 0} break
+    set items [lreplace $items $drop $drop]
+    incr removed
+  }
+  if {$removed} {
+    set items [access_prune $items]
+  }
+  return [list $items $removed]
+}
+
 proc access_prune {items} {
   set metal [dict create]
   foreach item $items {
@@ -2203,9 +2275,20 @@ proc trunk_access_repair {} {
       incr cleared
     }
   }
+  set dangling 0
   foreach net [access_trunk_nets $block] {
-    access_write $net [access_items [$net getWire]] FIXED
+    set items [access_items [$net getWire]]
+    set pins [access_pins $net]
+    lassign [access_dangling $items $pins] pruned dropped
+    if {$dropped && [access_connected $pruned $pins]} {
+      set items $pruned
+      incr dangling $dropped
+    } elseif {$dropped} {
+      puts "trunk access: [$net getName] keeps $dropped vias without metal on one side, since the net reads as open without them"
+    }
+    access_write $net $items FIXED
   }
+  puts "trunk access: $dangling vias without metal on one side removed"
   puts "trunk access: $straightened pins straightened on $nets nets, $::access_grid_groups groups joined on the grid, $::access_displaced trunk wires moved off a pin, $left groups left, $cleared nets cleared"
   dict for {reason count} $::access_left {
     puts "trunk access: $count groups left: $reason"
