@@ -121,6 +121,10 @@ def break_chain(source, target, chains, port):
         return pin
 
     previous_net = scd_of(skipped).group(1)
+    # An escaped identifier ends at white space, so it keeps the space
+    # before the closing parenthesis
+    if previous_net.startswith("\\"):
+        previous_net += " "
     match = scd_of(victim)
     text = text[:match.start(1)] + previous_net + text[match.end(1):]
     target.write_text(text)
