@@ -459,7 +459,16 @@ utilization         Partition utilization 53.79% as the specification's section 
                     outline, in release 1.3 (run 31), the last finished layout. The
                     resampler with one carry-save tree and tie cells shared by nearby
                     constant pins (commits ``8489c12`` and ``2523666``) give 51.78% in
-                    run 35's partition, whose top has not finished: not a release.
+                    the partition of runs 35 and 36 (run 36: the check inside ``make
+                    signoff``), whose top did not sign off: not a release.
+top sign-off        Run 36 (commit ``8e64d25``, not a release): setup +0.096 ns, hold
+                    -0.011 ns at the fast corner in shift, 0.849 ns of slew against
+                    0.8 at four clock pins of the register spine, one Metal4 pad below
+                    the minimum area; flat hold -0.037 ns at the slow corner and
+                    0.800 ns of clock skew against 0.6 behind the same spine. The ECO
+                    counted antenna diodes as fanout and a trunk pass kept an old via
+                    stack; commit ``a9a5f65`` mends both, not yet laid out (run 36
+                    record).
 partition antenna   In the top's GDS three hold buffers at partition inputs are over the
                     antenna ratio of 200 by the kit's deck made stricter: ``u_channel3``
                     ``adc_data[0]`` 284.3, ``u_channel3`` ``cor_phase[12]`` 210.8 and
@@ -467,7 +476,8 @@ partition antenna   In the top's GDS three hold buffers at partition inputs are 
                     Metal3 wire whose driver joins it only on Metal4 (``make
                     signoff-partition-antenna`` on run 31's build). The partition's
                     ECO puts an antenna diode on each signal input from commit
-                    ``eb93e93`` on, after release 1.3.
+                    ``eb93e93`` on, after release 1.3; with them run 36 has no gate
+                    inside a partition over the ratio, not a release.
 status budget       Both levels' SDC give the status outputs 3.57 ns from commit
                     ``ac42e3c`` on, half the period as the specification derives it, in
                     place of 3.5 ns. At 3.57 ns run 16's final databases keep 1.465 ns

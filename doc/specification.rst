@@ -31,14 +31,15 @@ run 14 (23,911 and 27,491 cells synthesized, 159,606 routed in all). With
 four taps, and a resampler whose first pipeline register holds one
 carry-save pair for the sum of all taps (section 3.2), and with tie cells
 shared by nearby constant pins (section 9.1), the partition fills 51.78% of
-its fixed outline as section 9.1 counts it, against its 53% target (run 35).
+its fixed outline as section 9.1 counts it, against its 53% target (runs 35
+and 36).
 
 =============== ============ ================ =============== ==========
 level           planned      synthesized      routed          run
 =============== ============ ================ =============== ==========
-``scp_channel`` 17,000       26,918           31,781          35
-``enping_scp``  14,000       31,766           39,614          24
-whole design    82,000                        176,554         24
+``scp_channel`` 17,000       26,918           31,781          35, 36
+``enping_scp``  14,000       31,122           39,559          36
+whole design    82,000                        166,683         36
 =============== ============ ================ =============== ==========
 
 1.1 Data flow

@@ -133,6 +133,11 @@ run level                      stage reached  WNS ns  TNS ns  hold ns overflow  
 35  scp_channel, shared ties   ECO, round 2   +0.122  0.00    +0.051  --         0     484,788
 35  scp_channel, shared ties   sign-off       +0.143  --      +0.051  --         0     484,790
 35  enping_scp, three rounds   global route   -0.178  -2.30   +0.029  0          --    550,170
+36  scp_channel, run 35 again  sign-off       +0.143  --      +0.051  --         0     484,790
+36  enping_scp, three rounds   ECO, round 1   +0.023  0.00    -0.030  --         0     551,140
+36  enping_scp, three rounds   ECO, round 2   +0.114  0.00    +0.040  --         0     553,867
+36  enping_scp, three rounds   ECO, round 3   +0.068  0.00    +0.050  --         0     554,230
+36  enping_scp, three rounds   sign-off       +0.096  --      -0.011  --         1     554,230
 === ========================== ============== ======= ======= ======= ========== ===== =============
 
 Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
@@ -147,8 +152,13 @@ Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
 ``18_worst_paths.rst``, ``19_clean_signoff.rst``, ``19_worst_paths.rst``,
 ``20_clock_plan.rst``, ``21_planned_trees.rst``, ``22_four_taps.rst``,
 ``25_closure.rst``, ``29_eco_restart.rst``, ``31_last_pass_antenna.rst``,
-``32_antenna_values.rst``, ``33_one_tree_resampler.rst`` and
-``35_shared_ties.rst``. Run 35 lays out the shared tie cells with the
+``32_antenna_values.rst``, ``33_one_tree_resampler.rst``,
+``35_shared_ties.rst`` and ``36_diode_fanout.rst``. Run 36 lays out run
+35's stage inputs again from a clean checkout, to the end at both levels:
+the partition signs off as in run 35, and the top fails sign-off on slew,
+routing, DRC and shift hold, from a third-round clock split for a fanout
+that counted antenna diodes and a via stack that a trunk pass left (run 36
+record). Run 35 lays out the shared tie cells with the
 top's third ECO round; its partition signs off at 51.78% utilization as
 the specification's section 9.1 counts it (run 35 record). Run 33 lays out
 the resampler's single carry-save tree; its partition signs off at 53.02%

@@ -1,19 +1,19 @@
 name,figure,value
 enping_scp,bench_channel_msps,140.056
-enping_scp,cell_area_um2,569896
+enping_scp,cell_area_um2,554230
 enping_scp,core_area_um2,7.61987e+06
 enping_scp,die_area_um2,7.79454e+06
-enping_scp,excepted_endpoints,5101
+enping_scp,excepted_endpoints,5115
 enping_scp,exceptions,11
-enping_scp,hold_slack_ns,0.043584
+enping_scp,hold_slack_ns,-0.01064
 enping_scp,max_delays_ns,47.14
 enping_scp,multicycles,3
 enping_scp,period_ns,7.14
-enping_scp,power_mw,177.899
-enping_scp,setup_slack_ns,0.173189
-enping_scp,synth_cells,31766
-enping_scp,timed_endpoints,34394
-enping_scp,wire_length_um,1.86713e+06
+enping_scp,power_mw,171.137
+enping_scp,setup_slack_ns,0.096341
+enping_scp,synth_cells,31122
+enping_scp,timed_endpoints,33009
+enping_scp,wire_length_um,1.84812e+06
 scp_channel,bench_channel_msps,140.056
 scp_channel,cell_area_um2,484788
 scp_channel,core_area_um2,1.30809e+06

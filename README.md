@@ -44,24 +44,33 @@ net, puts an antenna diode on each partition signal input, starts an ECO
 round again where its antenna repair leaves a net without wire, with diodes
 at that net's gates, and repairs the partition in two ECO rounds and the
 top in three, the third on the second round's extraction with the clock
-arrivals held.
+arrivals held. The ECO splits a clock buffer only where its sinks other
+than antenna diodes pass the fanout limit of 8, and the trunk pass removes
+vias that have no metal on one side.
 
-Run 35 lays this out: `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit `2523666` with an empty build folder. Its partition gave
+Run 36 lays this out to the end at both levels: `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit `8e64d25` (the
+stage inputs of `2523666`) with an empty build folder. Its partition gave
 `SIGNOFF PASS scp_channel` (setup +0.143 ns, hold +0.051 ns), and
-`signoff run --release` passed on it (30 checks); it holds 51.78%
-utilization as section 9.1 counts it (the project's check on the
-partition's final database) and 47.9 um of its
-41.4 mm of trunk off the rule in its final database. Run 35 was stopped
-in the top's second ECO round, so the top has not finished and no layout after
-release 1.3 has been signed off at both levels. The top's sign-off items
-that failed at commit `2fb528a` (hold at the fast corner, the capacitance
-at one SRAM output pin, and the recorded figures) have not been measured
-on the three-round top, and stand in `signoff/pending` with their figures
-from that commit. `runs/signoff.csv` holds the partition's figures of
-run 35, written by its `--record`, and the top's of release 1.3 (run 31).
-Release 1.3, commit `52e841f`, is the last finished layout and the build
-to hand over. The run 35 record gives the figures.
+`signoff run --release` passed on it; the project's utilization check
+inside `make signoff` passed at 51.78% as section 9.1 counts it. Its top
+gave `SIGNOFF FAIL enping_scp`: setup +0.096 ns, but hold -0.011 ns at the
+fast corner in shift mode (2 endpoints), slew 0.849 ns against 0.8 at 4
+clock pins of the register spine, and one Metal4 pad below the minimum
+area (routing and DRC). The capacitance failure of commit `2fb528a` is
+mended. The project's flat timing and clock tree checks fail on the same
+spine (flat hold -0.037 ns at the slow corner, skew 0.800 ns against 0.6).
+The causes are two faults of the flow: the ECO counted antenna diodes as
+fanout and split the spine's buffer onto a weak delay cell's net, and a
+trunk pass kept an old via stack whose Metal4 pad met nothing. Commit
+`a9a5f65` mends both; no layout of it has run yet, so the top is not
+signed off and no layout after release 1.3 is signed off at both levels.
+Release 1.3, commit `52e841f`, is the last finished layout signed off at
+both levels and the build to hand over; its partition is at 53.79%
+utilization, over the 53% target. `runs/signoff.csv` holds run 36's
+figures at both levels, written by its `--record`, and `signoff/pending`
+lists each open item with its figure. The run 36 record gives the
+details.
 
 Release 1.3 is the first release of the RTL with four-tap resamplers, as
 the requirements ask, a sweep-end release that serves each sweep on its own,
@@ -81,31 +90,31 @@ measured figure and the run that gave it. Run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core period, partition | 7.14 ns | sign-off setup +0.143 ns, hold +0.051 ns (`SIGNOFF PASS scp_channel`, not a release); release 1.3: +0.100 and +0.045 ns (run 31) | run 35 |
-| clk_core period, top | 7.14 ns | sign-off setup +0.173 ns, hold +0.044 ns (`SIGNOFF PASS enping_scp`, release 1.3); release 1.2: setup +0.132 ns, hold +0.049 ns (run 19) | run 31 |
+| clk_core period, partition | 7.14 ns | sign-off setup +0.143 ns, hold +0.051 ns (`SIGNOFF PASS scp_channel`, not a release); release 1.3: +0.100 and +0.045 ns (run 31) | runs 35, 36 |
+| clk_core period, top | 7.14 ns | sign-off setup +0.173 ns, hold +0.044 ns (`SIGNOFF PASS enping_scp`, release 1.3); run 36, not signed off: setup +0.096 ns, hold -0.011 ns at the fast corner in shift (not met) | run 31, run 36 |
 | Sustained throughput per channel | 140 MS/s | 140.06 MS/s | bench `+test=workload`, run 31 |
-| Partition utilization | 53% | 51.78% at the final placement as specification 9.1 counts it (standard cells with the 135 antenna diodes, and the SRAMs, over the core), not a release; release 1.3: 53.79% (not met, run 31) | run 35 |
+| Partition utilization | 53% | 51.78% at the final placement as specification 9.1 counts it (standard cells with the 135 antenna diodes, and the SRAMs, over the core), by the project's check inside `make signoff`, not a release; release 1.3: 53.79% (not met, run 31) | runs 35, 36 |
 | Channels between partitions | at most 30 um | 20 um | run 19 |
 | Band between the partition SRAMs | no overflow | 62.7% of the free sites in the final database, fill excluded, and 58.0% of the band's area (44.8% placed in run 06). No global-route overflow at either level, from a rerun of the global router on the route stage's databases | run 19 |
 | Resampler | 4 taps | 4 taps (`INTERP_TAPS`), 5,506 cells a resampler; the model's own tap count fails the bench on any other | run 33 |
 | Correction latency | 48 cycles | at most 46, checked by an RTL assertion in every bench run | bench, run 19 |
-| Clock skew over all clk_core registers, flat | 0.6 ns | 0.484 ns at the slow corner, 0.358 typical, 0.288 fast | run 31 |
+| Clock skew over all clk_core registers, flat | 0.6 ns | 0.484 ns at the slow corner, 0.358 typical, 0.288 fast (release 1.3); run 36: 0.800 ns at the slow corner (not met) | run 31, run 36 |
 | Insertion at the top | 5.1 ns | 2.712 ns flat at the slow corner | run 31 |
-| Flat timing over both levels | no negative slack | setup +0.068 ns, hold +0.007 ns, every mode and corner | run 31 |
+| Flat timing over both levels | no negative slack | setup +0.068 ns, hold +0.007 ns, every mode and corner (release 1.3); run 36: hold -0.037 ns at the slow corner in every mode and -0.011 ns at the fast corner in shift (not met) | run 31, run 36 |
 | Top's timing model against flat timing | 0.05 ns | within 0.012 ns at the slow corner and 0.007 ns at the fast one, the model written on the flat design of both levels | run 31 |
 | Four-state reset simulation | no unknown control output | passes on the final netlists | run 31 |
 | Clock pin slew at the typical corner | 150 ps | 57.8 ps (partition), 146.6 ps (top) at sign-off | run 31 |
-| Clock-tree pin slew | 0.4 ns | 0.275 ns flat at the slow corner | run 31 |
-| Clock trunk rule | all trunk length | 64.8 um of 41.4 mm in the partition's final database and 118.3 um of 43.4 mm in the top's, off Metal4 and Metal5, none below the trunk width (not met, release 1.3); run 35's partition, not a release: 47.9 um of 41.4 mm on 12 nets, all at pins' via stacks | run 31, run 35 |
+| Clock-tree pin slew | 0.4 ns | 0.275 ns flat at the slow corner (release 1.3); run 36: 0.849 ns at 4 pins of the register spine (not met) | run 31, run 36 |
+| Clock trunk rule | all trunk length | 64.8 um of 41.4 mm in the partition's final database and 118.3 um of 43.4 mm in the top's, off Metal4 and Metal5, none below the trunk width (not met, release 1.3); run 36, not a release: 47.9 um of 41.4 mm in the partition and 112.4 um of 39.7 mm at the top, all at pins' via stacks or laid by an ECO round | run 31, run 36 |
 | Static IR drop, partition | 2% of 1.08 V | 0.063% (0.75 mV) VDD, 0.044% VSS, ideal supplies on its 144 VSS and 141 VDD TopMetal1 pin shapes | run 31 |
 | Static IR drop, top | 1% of 1.08 V | 0.083% (0.99 mV) VSS, 0.062% VDD, ideal supplies on its 96 VSS and 93 VDD TopMetal2 pin shapes | run 31 |
 | DRC and LVS | clean | both levels clean, the top with the partition as a black box that passed its own | run 31 |
-| Antenna ratio | kit rule, at most 200 | sign-off's antenna check passes at both levels; in the top's GDS, three gates inside the partitions are over it by the own stricter check (284.3, 210.8, 207.4; not met) | run 31 |
+| Antenna ratio | kit rule, at most 200 | sign-off's antenna check passes at both levels; in the top's GDS, three gates inside the partitions are over it by the own stricter check (284.3, 210.8, 207.4; not met, release 1.3); run 36, with the partition's input diodes: none inside a partition | run 31, run 36 |
 | Scan | full scan, chains by clock | 810, 811, 810, 811 in each partition, top 848, 849, 848, 849 (clk_core) and 32 (clk_laser); shift simulation passes on every chain | run 18 |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels, with seven reasoned exclusions at each | run 18 |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 17 of 20, partition 29 of 30 and 19 of 20; every survivor has a reason in doc/verification.rst | run 19 |
-| Partition size | about 17,000 cells | 26,918 synthesized, 31,781 placed after the ECO (four taps) | run 35 |
-| Top size | about 14,000 cells | 31,766 synthesized, 40,099 placed after the ECO (four taps) | runs 29, 31 |
+| Partition size | about 17,000 cells | 26,918 synthesized, 31,781 placed after the ECO (four taps) | runs 35, 36 |
+| Top size | about 14,000 cells | 31,766 synthesized, 40,099 placed after the ECO (four taps, release 1.3); run 36: 31,122 synthesized, 39,559 placed | runs 29, 31, 36 |
 
 The IR drop figures take the block's own supply pins as ideal sources. The
 drop along the SoC's straps to those pins is the SoC's share (the
