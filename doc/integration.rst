@@ -467,7 +467,9 @@ top sign-off        Run 36 (commit ``8e64d25``, not a release): setup +0.096 ns,
                     the minimum area; flat hold -0.037 ns at the slow corner and
                     0.800 ns of clock skew against 0.6 behind the same spine. The ECO
                     counted antenna diodes as fanout and a trunk pass kept an old via
-                    stack; commit ``a9a5f65`` mends both, not yet laid out (run 36
+                    stack; commit ``a9a5f65`` mends both. No layout of it has
+                    finished; trial 36t, its top on run 36's partition, passed
+                    sign-off's electrical, routing, antenna and slack checks (run 36
                     record).
 partition antenna   In the top's GDS three hold buffers at partition inputs are over the
                     antenna ratio of 200 by the kit's deck made stricter: ``u_channel3``

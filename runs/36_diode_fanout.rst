@@ -160,6 +160,51 @@ stack and three lone Via4s under Metal5 wires, six in 311 trunk nets.
 Both changes alter the layout of both levels, so this run's layout is not
 what the tree builds from commit ``a9a5f65`` on.
 
+Trials of the mends
+===================
+
+Two runs tried commit ``a9a5f65`` while this record was written. Neither
+is a layout that signs off both levels.
+
+**Run 37, the partition from a clean checkout.** ``make signoff
+SIGNOFF_FLAGS=--record`` of commit ``a9a5f65`` on an empty build folder,
+stopped at the top's detailed route so that the trial below had the
+cores. Neither partition ECO round split a clock buffer (run 36's second
+round split ``clkbuf_tap_channel_gates_1_0_1``, 7 of 14 pins, 7 of them
+antenna diodes); the route stage's trunk pass removed 8 vias with no metal
+on one side. ``SIGNOFF PASS scp_channel: 29 passed``: setup +0.143 ns, hold
++0.051 ns, 484,710 um2 (31,778 cells), 34.09 mW. Its reset runs passed.
+
+**Trial 36t, the top's mends on run 36's partition.** A copy of run 36's
+build folder and a checkout of commit ``a9a5f65``, with ``make -o`` on the
+partition's final files and views, so that only the top ran again, from
+its detailed route (whose stage holds the trunk pass). This pairs run 36's
+partition with the new top flow, which no clean checkout builds.
+
+================= ========================================================
+trial 36t stage   result
+================= ========================================================
+first ECO round   started again for the same four trunk nets; no clock
+                  buffer split; setup +0.022 ns, hold -0.038 ns with the
+                  fast corner's derates; 39,383 cells
+second ECO round  started again for three trunk nets; no clock buffer
+                  split; setup +0.056 ns, hold +0.043 ns with the fast
+                  corner's derates; 0 slew and capacitance violations
+third ECO round   started again for one trunk net; no clock buffer split;
+                  setup +0.108 ns, hold +0.051 ns with the fast corner's
+                  derates in every mode; 0 slew and capacitance
+                  violations; 39,515 cells, 553,180 um2
+trunk passes      2, 0 and 2 vias with no metal on one side removed
+================= ========================================================
+
+``signoff run signoff/enping_scp.toml --only electrical,routing,slack,antenna``
+on the trial's final database: slew, capacitance and fanout pass in every
+mode, routing passes all 6 items (no Min_Area), antenna passes, and slack
+passes at every corner and mode: setup +0.144 ns, hold +0.051 ns. The only
+failures are the pending rows for capacitance and hold, under which
+nothing fails any more. DRC, the rest of sign-off, the project's own
+checks and the partition with the mends were not run on the trial.
+
 Open after this run
 ===================
 
@@ -167,8 +212,9 @@ Open after this run
   (commit ``52e841f``) stays the build to hand over, with its partition at
   53.79%.
 * The top's slew, routing, DRC and shift hold failures and the flat
-  timing and clock tree failures above, whose mends have not run in a
-  full layout.
+  timing and clock tree failures above. Their mends passed electrical,
+  routing, antenna and slack in trial 36t, but no layout of the tree from
+  commit ``a9a5f65`` has finished at both levels.
 * The first and second ECO rounds and the third at the top started again
   for trunk nets without wire after their first antenna round, as in run
   35.

@@ -138,6 +138,9 @@ run level                      stage reached  WNS ns  TNS ns  hold ns overflow  
 36  enping_scp, three rounds   ECO, round 2   +0.114  0.00    +0.040  --         0     553,867
 36  enping_scp, three rounds   ECO, round 3   +0.068  0.00    +0.050  --         0     554,230
 36  enping_scp, three rounds   sign-off       +0.096  --      -0.011  --         1     554,230
+37  scp_channel, diode fanout  sign-off       +0.143  --      +0.051  --         0     484,710
+36t enping_scp, diode fanout   ECO, round 3   +0.108  0.00    +0.051  --         0     553,180
+36t enping_scp, diode fanout   sign-off, part +0.144  --      +0.051  --         --    553,180
 === ========================== ============== ======= ======= ======= ========== ===== =============
 
 Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
@@ -158,7 +161,9 @@ Records: ``01_first_synthesis.rst``, ``02_channel_place_2080x456.rst``,
 the partition signs off as in run 35, and the top fails sign-off on slew,
 routing, DRC and shift hold, from a third-round clock split for a fanout
 that counted antenna diodes and a via stack that a trunk pass left (run 36
-record). Run 35 lays out the shared tie cells with the
+record). Run 37 and trial 36t try the mends of commit ``a9a5f65``: the
+partition signs off, and the top on run 36's partition passes sign-off's
+electrical, routing, antenna and slack checks (run 36 record). Run 35 lays out the shared tie cells with the
 top's third ECO round; its partition signs off at 51.78% utilization as
 the specification's section 9.1 counts it (run 35 record). Run 33 lays out
 the resampler's single carry-save tree; its partition signs off at 53.02%

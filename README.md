@@ -63,8 +63,13 @@ spine (flat hold -0.037 ns at the slow corner, skew 0.800 ns against 0.6).
 The causes are two faults of the flow: the ECO counted antenna diodes as
 fanout and split the spine's buffer onto a weak delay cell's net, and a
 trunk pass kept an old via stack whose Metal4 pad met nothing. Commit
-`a9a5f65` mends both; no layout of it has run yet, so the top is not
-signed off and no layout after release 1.3 is signed off at both levels.
+`a9a5f65` mends both. Two trials of it did not finish a layout: run 37's
+partition signed off (setup +0.143 ns, hold +0.051 ns) before that run
+was stopped at the top's detailed route, and trial 36t, the top of
+`a9a5f65` on run 36's partition, passed sign-off's electrical, routing,
+antenna and slack checks (setup +0.144 ns, hold +0.051 ns), the rest not
+run. No layout that the tree builds has finished, so the top is not signed
+off and no layout after release 1.3 is signed off at both levels.
 Release 1.3, commit `52e841f`, is the last finished layout signed off at
 both levels and the build to hand over; its partition is at 53.79%
 utilization, over the 53% target. `runs/signoff.csv` holds run 36's
