@@ -202,8 +202,10 @@ on the trial's final database: slew, capacitance and fanout pass in every
 mode, routing passes all 6 items (no Min_Area), antenna passes, and slack
 passes at every corner and mode: setup +0.144 ns, hold +0.051 ns. The only
 failures are the pending rows for capacitance and hold, under which
-nothing fails any more. DRC, the rest of sign-off, the project's own
-checks and the partition with the mends were not run on the trial.
+nothing fails any more. ``signoff run --only drc`` on the same database:
+``PASS drc``, 3 of 3 items (no ``M4.d``). The rest of sign-off, the
+project's own checks and the partition with the mends were not run on the
+trial.
 
 Open after this run
 ===================

@@ -67,7 +67,7 @@ trunk pass kept an old via stack whose Metal4 pad met nothing. Commit
 partition signed off (setup +0.143 ns, hold +0.051 ns) before that run
 was stopped at the top's detailed route, and trial 36t, the top of
 `a9a5f65` on run 36's partition, passed sign-off's electrical, routing,
-antenna and slack checks (setup +0.144 ns, hold +0.051 ns), the rest not
+antenna, slack and DRC checks (setup +0.144 ns, hold +0.051 ns), the rest not
 run. No layout that the tree builds has finished, so the top is not signed
 off and no layout after release 1.3 is signed off at both levels.
 Release 1.3, commit `52e841f`, is the last finished layout signed off at
